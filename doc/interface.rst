@@ -11,32 +11,32 @@ Numbers are decimal unless written with ``0x``.
 Top-level ports
 ---------------
 
-===================== ====== ======= ==========================================
-Port                  Dir    Clock   Function
-===================== ====== ======= ==========================================
-``clk``               in             core clock, 1.0 GHz
-``rst_n``             in     clk     core reset, active low
-``s_axis_tdata[63:0]``in     clk     stream data
-``s_axis_tvalid``     in     clk     stream valid
-``s_axis_tready``     out    clk     stream ready
-``s_axis_tlast``      in     clk     last beat of a packet
-``score_valid``       out    clk     a score is offered
-``score_ready``       in     clk     the host takes the score
-``score_tag[7:0]``    out    clk     tag of the scored document
-``score_value[31:0]`` out    clk     score, two's complement
-``cfg_clk``           in             register port clock, 200 MHz
-``cfg_rst_n``         in     cfg_clk register port reset, active low
-``cfg_req``           in     cfg_clk request
-``cfg_ack``           out    cfg_clk acknowledge
-``cfg_we``            in     cfg_clk 1 for a write, 0 for a read
-``cfg_addr[7:0]``     in     cfg_clk register word address
-``cfg_wdata[31:0]``   in     cfg_clk write data
-``cfg_rdata[31:0]``   out    cfg_clk read data, valid while ``cfg_ack`` is high
-``test_mode``         in             0 in functional mode, 1 in scan shift
-``scan_en``           in             0 in functional mode, 1 in scan shift
-``scan_in[19:0]``     in             scan chain inputs
-``scan_out[19:0]``    out            scan chain outputs
-===================== ====== ======= ==========================================
+======================= ====== ======= ==========================================
+Port                    Dir    Clock   Function
+======================= ====== ======= ==========================================
+``clk``                 in             core clock, 1.0 GHz
+``rst_n``               in     clk     core reset, active low
+``s_axis_tdata[63:0]``    in     clk     stream data
+``s_axis_tvalid``       in     clk     stream valid
+``s_axis_tready``       out    clk     stream ready
+``s_axis_tlast``        in     clk     last beat of a packet
+``score_valid``         out    clk     a score is offered
+``score_ready``         in     clk     the host takes the score
+``score_tag[7:0]``      out    clk     tag of the scored document
+``score_value[31:0]``   out    clk     score, two's complement
+``cfg_clk``             in             register port clock, 200 MHz
+``cfg_rst_n``           in     cfg_clk register port reset, active low
+``cfg_req``             in     cfg_clk request
+``cfg_ack``             out    cfg_clk acknowledge
+``cfg_we``              in     cfg_clk 1 for a write, 0 for a read
+``cfg_addr[7:0]``       in     cfg_clk register word address
+``cfg_wdata[31:0]``     in     cfg_clk write data
+``cfg_rdata[31:0]``     out    cfg_clk read data, valid while ``cfg_ack`` is high
+``test_mode``           in             0 in functional mode, 1 in scan shift
+``scan_en``             in             0 in functional mode, 1 in scan shift
+``scan_in[19:0]``       in             scan chain inputs
+``scan_out[19:0]``      out            scan chain outputs
+======================= ====== ======= ==========================================
 
 Both resets are sampled synchronously. ``rst_n`` must be low for at least
 four ``clk`` cycles and ``cfg_rst_n`` for at least four ``cfg_clk`` cycles,
@@ -202,7 +202,7 @@ feature banks in each walker. It is accepted only while STATUS.idle is 1.
 Otherwise it is refused and ERROR.bist_refused is set.
 
 During the test ``s_axis_tready`` and ``score_valid`` are low. The test takes
-fewer than 3,000 ``clk`` cycles. It overwrites every memory, so when it ends
+fewer than 6,000 ``clk`` cycles. It overwrites every memory, so when it ends
 every walker's tree count is 0 and STATUS.forest is 0. Documents sent after
 the test and before a new roots packet are scored with an empty forest and
 get a score of 0. A document offered during the test waits at the stream port
@@ -289,7 +289,8 @@ op Operation    ``ld_addr``                  ``ld_data``
 == ============ ============================ ==================================
 
 A word is taken in every cycle in which ``ld_valid`` is high. Operations 1 to
-3 are sent only while ``ctl_busy`` is low and no document is resident.
+3 are sent only while ``ctl_busy`` is low, that is, while no slot ready is
+pending or unfinished.
 Feature word w of slot s goes to feature bank (w mod 2) XOR (s mod 2) at row
 s * 16 + w div 2, and waits in that bank's refill buffer until the bank is
 free. ``ld_stall`` is high while either refill buffer holds 8 or more words or

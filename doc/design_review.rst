@@ -1,0 +1,182 @@
+Walrus-TWE design review
+========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it step by step and recomputing its budgets.
+Each fault below was shown with a case that fails, and the plan was fixed.
+Cases 1 to 11 come from the first reading and cases 12 to 17 from a second
+reading of the fixed plan. The last column names the testbench run or check
+that covers each case. The runs are described in Walrus-TWE specification,
+section "Verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With leaves stored as records of their own, a tree with four comparisons
+       on every path took five steps. A document then needed 1,280 steps and
+       320 cycles against 256, and full binary trees of depth four needed 2,944
+       slots against 2,048.
+     - high
+     - Leaf scores are stored in the record of the parent after its thresholds,
+       threshold 0 moves into the header, and a child record may be up to eight
+       slots. Depth counts comparisons, so a binary tree of depth four takes
+       four steps and 23 slots.
+     - workload, with ``cycles_per_document`` at most 256, and binary64
+   * - 2
+     - A feature word sent to all four walkers could be written only in a cycle
+       in which no walker read its bank, about 1 cycle in 16 with random
+       features. A 32-word refill took about 512 cycles, and a forest testing
+       one bank stopped refill until the walkers drained.
+     - high
+     - Each walker buffers refill words for each bank and writes them in its
+       free cycles. A word that has waited 16 cycles forces one issue bubble,
+       and the loader stalls while a buffer is full.
+     - virus and bank0
+   * - 3
+     - A forest of three trees left walker 3 with none. It never sent a partial
+       sum, the first score never left, and the stream stalled after 16
+       documents.
+     - medium
+     - A walker compares its tree counter with its own tree count, which may be
+       zero, and then sends a zero sum at once.
+     - forests
+   * - 4
+     - The block runs at the rate of its slowest walker. Walker 0 with trees of
+       4.5 steps on average set 288 cycles per document, and a workload of
+       trees all of depth four could not show it.
+     - medium
+     - The forest compiler deals trees so that the walkers' expected steps per
+       document are equal. The workload has trees of depths two to six, four on
+       average in each quarter.
+     - workload
+   * - 5
+     - Score table words were never cleared. A tag reused after 256 documents
+       added the old score, and the first document after power-up added the
+       unknown contents of the macro.
+     - medium
+     - An arrival count per document slot makes the first partial sum write the
+       word and the next three add to it.
+     - tags (300 documents), and the testbench on the netlists
+   * - 6
+     - A core reset alone, one cycle after the ``clk`` side raised its
+       acknowledge, cleared the read data while ``cfg_ack`` still reached the
+       host, which took a wrong value. A reset after a write could perform the
+       write twice.
+     - medium
+     - The core reset is passed into the ``cfg_clk`` domain. While it is
+       asserted, the register side completes an open request with an
+       acknowledge, zero data and no write, and forwards nothing new until the
+       ``clk`` side is out of reset with its acknowledge low. The read-data
+       register has no reset.
+     - reset_core, with a reset at each handshake phase and an access in the
+       first cycle after it
+   * - 7
+     - A thread context behind a clock gate that opened only on a write kept
+       its old job through a core reset, and issue walked a freed slot in the
+       first cycle after the reset.
+     - medium
+     - All clock gates are held open while their domain is in reset.
+     - reset_core in mid-traffic, and the four-state check that no control
+       output is unknown after reset
+   * - 8
+     - A tag reused while its document was in flight, or 256 documents held
+       back by a stalled score port, mixed the sums of two documents in one
+       table word.
+     - high
+     - A 256-bit busy vector marks accepted tags until their scores are taken.
+       The receiver holds ``s_axis_tready`` low on a header whose tag is busy.
+     - tags, with tag reuse, random ``score_ready`` gaps and a long stall
+   * - 9
+     - A memory test started while documents were walking overwrote the node
+       and feature stores. Documents in flight returned wrong scores and later
+       ones scored zero.
+     - high
+     - The start is taken only while the engine is idle and is otherwise
+       refused with an error bit. The stream and score ports are held during
+       the test, and the forest must be loaded again after it.
+     - mbist, including a start while busy and scores after the reload
+   * - 10
+     - A central spine set the west and east walkers 52 um apart against the
+       12 um channel limit, and it was too narrow for the macros of the top.
+     - high
+     - The walkers form a 2 by 2 array with channels of at most 12 um, and the
+       logic and macros of the top sit in a 54 um band along the west edge.
+     - the floorplan check in CI (channels, outlines, pin sides, macro
+       orientation)
+   * - 11
+     - The fakeram views already state about 2.8 mW a macro whatever the
+       access. Adding 1.2 mW counted 4.0 mW a macro and 173 mW in all against
+       51.6 mW, and put the drop of the top at an estimated 3.5% against its
+       share.
+     - high
+     - The power and IR runs read a run-time copy of each fakeram view with its
+       internal power removed and its leakage at the idle 0.05 mW, and add
+       1.15 mW for each accessed macro. Each bump feeds the M9 straps under its
+       pad. The drop is divided 0.6% to the walker and 1.8% to the top.
+     - sign-off power and IR at both levels, with a run record that shows
+       1.2 mW a macro
+   * - 12
+     - A slot could become ready while its features were still in the refill
+       buffer of a walker, and a thread read a feature of the previous
+       document.
+     - high
+     - The slot ready is pending until both refill buffers are empty, and
+       ``ld_stall`` holds further words meanwhile.
+     - forests (few resident documents) and bank0
+   * - 13
+     - A new forest could overwrite the old one while earlier documents were
+       still staged, and they were scored with the new forest.
+     - high
+     - A nodes or roots header is held until each document accepted before it
+       has been walked by all four walkers. This is what idle means for forest
+       writes.
+     - forests (parts streamed back to back) and tags
+   * - 14
+     - A document waiting at the end of a memory test blocked the forest that
+       would have released it, and the stream hung.
+     - medium
+     - The memory test clears the tree count of each walker instead of holding
+       documents. Documents sent before a new forest complete with a score of
+       0, and STATUS.forest shows that no forest is loaded.
+     - mbist
+   * - 15
+     - Clock branches balanced to the walker clock pins left the walkers'
+       registers later than those of the top by the delay of the walker tree,
+       against the 100 ps block skew limit, and a root midway along the channel
+       wasted insertion delay.
+     - medium
+     - The tree of the top is balanced to the registers, including the internal
+       insertion of each walker. The 595 ps is split before hardening, 250 ps
+       to the tree inside the walker and 345 ps to the trunk of the top, and
+       the root sits at the west end of the horizontal channel.
+     - the insertion and skew measurement over the registers of all levels
+       after clock tree synthesis (not yet written)
+   * - 16
+     - Feature refill could force issue bubbles for a forest that reads only
+       one bank, giving 272 cycles per document against 256.
+     - medium
+     - The feature bank is selected by feature bit 2 XOR document slot bit 0,
+       and the threads form two parity groups, so both banks have free cycles.
+     - bank0, which prints its cycles per document
+   * - 17
+     - After a short core reset, a register write reported as not done could
+       still take effect, because the register side saw the reset too late.
+     - medium
+     - The core reset is stretched to 32 ``clk`` cycles. The register side
+       always sees it and drops its forwarded request before the core leaves
+       reset.
+     - reset_core, with a short pulse and a write during reset that must not
+       take effect
+
+The budgets that were recomputed and fit are the walker outline at 54% and
+1.4:1, the range of the thread count, the pin counts on each edge, the walker
+stage delays, the insertion delay to the farthest register (an estimated 480 to
+530 ps of 595), the port budgets and the scan chain lengths. They rest on hand
+estimates, and placed timing must confirm them.
