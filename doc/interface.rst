@@ -80,6 +80,15 @@ Roots packet
   the values given. The first roots packet after a reset or a memory test sets
   STATUS.forest.
 
+Node slots
+  Node slots hold the records of the forest in the format of Walrus-TWE
+  specification, section "Node store". Slot addresses, the eight-slot window
+  and child addresses all wrap from slot 2047 to slot 0. The walker reads only
+  what the header names, so unused threshold lanes, the spare half of a leaf
+  slot and padding slots may hold any value. Root lanes at or above the count
+  in the last beat of a roots packet are ignored, as are bits 15:11 of every
+  root lane.
+
 Tag reuse
   A document header whose tag belongs to a document that was accepted and
   whose score has not yet been taken is held: ``s_axis_tready`` stays low on
