@@ -302,7 +302,7 @@ A word is taken in every cycle in which ``ld_valid`` is high. Operations 1 to
 pending or unfinished.
 Feature word w of slot s goes to feature bank (w mod 2) XOR (s mod 2) at row
 s * 16 + w div 2, and waits in that bank's refill buffer until the bank is
-free. ``ld_stall`` is high while either refill buffer holds 8 or more words or
+free. ``ld_stall`` is high while either refill buffer holds 7 or more words or
 while a slot ready is pending. The walker takes up to 8 more words after it
 raises ``ld_stall``, so the top may have words in flight.
 

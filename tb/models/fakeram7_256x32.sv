@@ -1,0 +1,39 @@
+// fakeram7_256x32 simulation model
+module fakeram7_256x32 #(
+  parameter BITS = 32,
+  parameter WORD_DEPTH = 256,
+  parameter ADDR_WIDTH = 8,
+  parameter corrupt_mem_on_X_p = 1
+) (
+  output reg [BITS-1:0]       rd_out,
+  input      [ADDR_WIDTH-1:0] addr_in,
+  input                       we_in,
+  input      [BITS-1:0]       wd_in,
+  input                       clk,
+  input                       ce_in
+);
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  integer j;
+
+  // Write overwrites the word, unlike the kit model, which ORs it in
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
+        for (j = 0; j < WORD_DEPTH; j = j + 1) begin
+          mem[j] <= 'x;
+        end
+        $display("warning: ce_in=1, we_in is %b, addr_in = %x in fakeram7_256x32", we_in, addr_in);
+      end
+      else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
