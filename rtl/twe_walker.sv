@@ -1,6 +1,6 @@
 // Walker partition
 module twe_walker #(
-  parameter int THREADS = 16
+  parameter int THREADS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

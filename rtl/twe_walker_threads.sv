@@ -1,6 +1,6 @@
 // Walker thread contexts and dispatch
 module twe_walker_threads #(
-  parameter int THREADS = 16
+  parameter int THREADS = 8
 ) (
   input  logic        clk,
   input  logic        reset,
