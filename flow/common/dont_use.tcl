@@ -1,0 +1,2 @@
+# Cells kept out of repair
+set_dont_use $::env(DONT_USE_CELLS)

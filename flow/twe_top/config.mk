@@ -1,0 +1,52 @@
+# Top level settings
+
+export DESIGN_NAME = twe_top
+export DESIGN_NICKNAME = twe_top
+TOP_CONFIG_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+export PROJECT_DIR := $(abspath $(TOP_CONFIG_DIR)/../..)
+SRAM_MACROS = fakeram_256x128 fakeram7_256x32
+include $(PROJECT_DIR)/flow/common/asap7.mk
+
+# Walker views
+# Synthesis reads the slow view, so the walker is a black box with the area
+# of its outline. The platform appends its own libraries to LIB_FILES.
+WALKER_VIEWS ?= $(PROJECT_DIR)/build/flow_top/walker
+export LIB_FILES = $(WALKER_VIEWS)/twe_walker_slow.lib
+export ADDITIONAL_LEFS += $(WALKER_VIEWS)/twe_walker.lef
+export SLOW_LIB_FILES += $(WALKER_VIEWS)/twe_walker_slow.lib
+export FAST_LIB_FILES += $(WALKER_VIEWS)/twe_walker_fast.lib
+
+# Sources
+# The walker's own files stay out, so that its Liberty view defines it.
+WALKER_ONLY_RTL = %/twe_walker.sv %/twe_walker_%.sv %/twe_sram_256x64.sv
+TOP_VERILOG ?= $(filter-out $(WALKER_ONLY_RTL),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_FILES = $(TOP_VERILOG)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/twe_top/synth_keep.tcl
+export SDC_FILE = $(PROJECT_DIR)/constraints/twe_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# Outline
+# The die is sized from the walker master in outline.tcl.
+export TOP_ASPECT = 1.6
+export TOP_CHANNEL = 12.0
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/twe_top/outline.tcl
+
+# Floorplan
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/twe_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/twe_top/macros.tcl
+export STAGE_MACROS = *u_stage*u_macro
+export SCORE_MACRO = *u_table*u_macro
+export MACRO_HALO = 2.16
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export PDN_TCL = $(PROJECT_DIR)/flow/twe_top/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/stage_report.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/twe_top/stages.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/twe_top/release.tcl
+
+# Routing
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,106 @@
+# Top level flow
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ifndef stamp
+include $(TOP_ROOT)/flow/common/orfs.mk
+endif
+
+TOP_WORK = $(TOP_ROOT)/build/flow_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/twe_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+# Run one ORFS step of the top
+# Synthesis maps to RVT alone, and repair may use the other flavours.
+top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_top/config.mk WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(2)' $(1)
+
+# Walker views
+# The walker abstract is written from its placed database, one corner per
+# session, from an SDC without port drivers so that the clock's driving cell
+# stays out of every arc.
+WALKER_PLACED ?= $(TOP_ROOT)/build/flow/twe_walker/results/asap7/twe_walker/base/3_place.odb
+WALKER_VIEWS ?= $(TOP_WORK)/walker
+WALKER_ABSTRACT_WORK = $(TOP_WORK)/walker_abstract
+WALKER_ABSTRACT_RESULTS = $(WALKER_ABSTRACT_WORK)/results/asap7/twe_walker/base
+# Sign-off also times the typical corner, which the walker's flow leaves out.
+walker_abstract = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_walker/config.mk WORK_HOME=$(WALKER_ABSTRACT_WORK) \
+  NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=3_place CORNERS=$(1) \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
+
+# Inputs of each stage
+TOP_SOURCES ?= $(wildcard $(TOP_ROOT)/rtl/*.sv)
+TOP_SETTINGS = $(TOP_ROOT)/flow/twe_top/config.mk $(TOP_ROOT)/flow/common/asap7.mk
+TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_ROOT)/constraints/twe_top.sdc $(TOP_SETTINGS) \
+  $(WALKER_VIEWS)/twe_walker_slow.lib $(TOP_ROOT)/flow/twe_top/synth_keep.tcl
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(WALKER_VIEWS)/twe_walker.lef \
+  $(WALKER_VIEWS)/twe_walker_slow.lib $(WALKER_VIEWS)/twe_walker_fast.lib \
+  $(addprefix $(TOP_ROOT)/flow/twe_top/,geometry.tcl outline.tcl pins.tcl macros.tcl pdn.tcl) \
+  $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_ROOT)/flow/common/dont_use.tcl
+TOP_PLACE_INPUTS = $(TOP_SETTINGS) \
+  $(addprefix $(TOP_ROOT)/flow/twe_top/,stages.tcl release.tcl) \
+  $(TOP_ROOT)/flow/common/stage_report.tcl
+
+.PHONY: top-walker-views top-synth top-floorplan top-place top-picture top-clean
+
+# Walker abstract
+top-walker-views: $(WALKER_VIEWS)/twe_walker.lef
+
+$(WALKER_VIEWS)/twe_walker.lef: $(WALKER_PLACED)
+	@echo "top: walker views from $(WALKER_PLACED)"
+	mkdir -p $(WALKER_ABSTRACT_RESULTS) $(WALKER_VIEWS)
+	cp $(WALKER_PLACED) $(WALKER_ABSTRACT_RESULTS)/3_place.odb
+	grep -v set_driving_cell $(basename $(WALKER_PLACED)).sdc > $(WALKER_ABSTRACT_RESULTS)/3_place.sdc
+	$(call walker_abstract,slow)
+	$(call walker_abstract,fast)
+	$(call walker_abstract,typical)
+	cp $(addprefix $(WALKER_ABSTRACT_RESULTS)/twe_walker_,slow.lib fast.lib typical.lib) $(WALKER_VIEWS)/
+	cp $(WALKER_ABSTRACT_RESULTS)/twe_walker.lef $(WALKER_VIEWS)/twe_walker.lef
+
+# Synthesis
+top-synth: $(TOP_RESULTS)/1_synth.odb
+
+$(TOP_STAMPS)/synth: $(WALKER_VIEWS)/twe_walker.lef FORCE
+	@$(call stamp,$@,$(TOP_SYNTH_INPUTS))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	@echo "top: synthesis with the walker as a black box"
+	$(call top_orfs,clean_synth,$(SYNTH_DONT_USE))
+	$(call top_orfs,synth,$(SYNTH_DONT_USE))
+
+# Floorplan, walker and SRAM placement, pins and power grid
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_STAMPS)/floorplan: FORCE
+	@$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
+	@echo "top: floorplan"
+	$(call top_orfs,do-floorplan,$(FLOW_DONT_USE))
+
+# Global and detailed placement, then timing repair
+top-place: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+$(TOP_STAMPS)/place: FORCE
+	@$(call stamp,$@,$(TOP_PLACE_INPUTS))
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
+	@echo "top: placement"
+	$(call top_orfs,do-place,$(FLOW_DONT_USE))
+	@echo "top: timing repair on the legal placement"
+	$(call top_orfs,do-3_6_place_repair_timing,$(FLOW_DONT_USE))
+
+# Picture of the placed top
+top-picture: $(TOP_ROOT)/runs/twe_top_placed.png
+
+$(TOP_ROOT)/runs/twe_top_placed.png: $(TOP_RESULTS)/3_6_place_repair_timing.odb \
+  $(TOP_ROOT)/flow/common/picture.tcl $(TOP_ROOT)/flow/common/picture_view.tcl
+	@echo "top: picture of the placed top"
+	QT_QPA_PLATFORM=offscreen PROJECT_DIR=$(TOP_ROOT) PICTURE_ODB=$< PICTURE_PNG=$@ \
+	  openroad -no_init -exit $(TOP_ROOT)/flow/common/picture.tcl
+
+top-clean:
+	rm -rf $(TOP_STAMPS) $(addsuffix /asap7/twe_top,$(addprefix $(TOP_WORK)/,results logs objects reports))
