@@ -793,7 +793,10 @@ module twe_tb;
     real value;
 
     run_case("workload", 1);
-    report_rate("cycles_per_document", 32, 95, value);
+
+    // Time whole document pairs, because the two parity groups finish an even
+    // and an odd document together
+    report_rate("cycles_per_document", 31, 95, value);
   endtask
 
   task automatic run_virus();
@@ -819,7 +822,7 @@ module twe_tb;
 
     start_stream();
     wait_traffic("virus");
-    report_rate("virus_cycles_per_document", 16, documents - 1, value);
+    report_rate("virus_cycles_per_document", 15, documents - 1, value);
     if (last_beat_cycle <= score_cycles[documents - 1]) begin
       fail($sformatf("stream ran dry at cycle %0d, before score %0d at cycle %0d", last_beat_cycle, documents - 1,
                      score_cycles[documents - 1]));
@@ -1372,7 +1375,7 @@ module twe_tb;
       "tags": run_tags();
       "bank0": begin
         run_case("bank0", 1);
-        report_rate("bank0_cycles_per_document", 16, 63, value);
+        report_rate("bank0_cycles_per_document", 15, 63, value);
       end
       "binary64": run_binary64();
       "stream": run_stream();
