@@ -10,12 +10,10 @@ gds = "build/flow_top/results/asap7/twe_top/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/twe_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/twe_top.sdc"]
-vars = { MODE = "shift" }
 
 # Staging memories, score table and walker banks
 [[macro]]

@@ -6,15 +6,34 @@ synth = "build/flow/twe_walker/results/asap7/twe_walker/base/1_synth.v"
 odb = "build/flow/twe_walker/results/asap7/twe_walker/base/6_final.odb"
 gds = "build/flow/twe_walker/results/asap7/twe_walker/base/6_final.gds"
 
+# Port budgets
+# Every walker port is driven and sampled by a register in the top's channel,
+# and the walker keeps 600 ps of the period (Walrus-TWE specification, section
+# "Timing budgets").
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/twe_walker.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/twe_walker.sdc"]
-vars = { MODE = "shift" }
 
 # Node and feature banks
 [[macro]]
