@@ -6,6 +6,7 @@ PROJECT_DIR := $(CURDIR)
 -include model/model.mk tb/tb.mk
 include flow/common/orfs.mk
 include flow/twe_walker/sources.mk
+-include flow/twe_top/top.mk scripts/scripts.mk
 
 # Walker stage inputs
 WALKER = $(FLOW_BUILD)/twe_walker
@@ -70,7 +71,7 @@ walker-report:
 # Walker checks
 WALKER_CHECK = CHECK_CONFIG=flow/twe_walker/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: ci-walker check-floorplan check-floorplan-negative walker-picture
+.PHONY: ci-walker check-floorplan check-floorplan-negative check-floorplan-negative-gp walker-picture
 ci-walker: $(WALKER_RESULTS)/3_3_place_gp.odb
 	@echo "twe_walker: constraint and supply checks at global placement"
 	$(call orfs,twe_walker,run RUN_SCRIPT=$(CURDIR)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check CHECK_ODB=3_3_place_gp.odb)
@@ -80,16 +81,21 @@ ci-walker: $(WALKER_RESULTS)/3_3_place_gp.odb
 check-floorplan: $(WALKER_RESULTS)/3_place.odb
 	CHECK_ODB=$< $(WALKER_CHECK)
 
-# Spoil a copy of the placed walker and require the check to refuse it
+# Spoil a copy of a placed walker and require the check to refuse it: $(call refuse_spoiled,DATABASE)
+refuse_spoiled = mkdir -p $(WALKER)/negative && \
+  CHECK_ODB=$(1) SPOILED_ODB=$(WALKER)/negative/spoiled.odb $(OPENROAD) flow/common/spoil_floorplan.tcl && \
+  if CHECK_ODB=$(WALKER)/negative/spoiled.odb $(WALKER_CHECK) > $(WALKER)/negative/check.log 2>&1; then \
+    cat $(WALKER)/negative/check.log; echo "check-floorplan-negative: the check passed a spoiled floorplan"; exit 1; fi && \
+  grep "FAIL" $(WALKER)/negative/check.log && \
+  grep -q "FAIL  .*orientation R90" $(WALKER)/negative/check.log && \
+  grep -q "FAIL  clock pin" $(WALKER)/negative/check.log && \
+  echo "check-floorplan-negative: the check refused the spoiled floorplan as it should"
+
 check-floorplan-negative: $(WALKER_RESULTS)/3_place.odb
-	@mkdir -p $(WALKER)/negative
-	CHECK_ODB=$< SPOILED_ODB=$(WALKER)/negative/spoiled.odb $(OPENROAD) flow/common/spoil_floorplan.tcl
-	@if CHECK_ODB=$(WALKER)/negative/spoiled.odb $(WALKER_CHECK) > $(WALKER)/negative/check.log 2>&1; then \
-	  cat $(WALKER)/negative/check.log; echo "check-floorplan-negative: the check passed a spoiled floorplan"; exit 1; fi
-	@grep "FAIL" $(WALKER)/negative/check.log
-	@grep -q "FAIL  .*orientation R90" $(WALKER)/negative/check.log
-	@grep -q "FAIL  clock pin" $(WALKER)/negative/check.log
-	@echo "check-floorplan-negative: the check refused the spoiled floorplan as it should"
+	@$(call refuse_spoiled,$<)
+
+check-floorplan-negative-gp: $(WALKER_RESULTS)/3_3_place_gp.odb
+	@$(call refuse_spoiled,$<)
 
 walker-picture: runs/twe_walker_placed.png
 runs/twe_walker_placed.png: $(WALKER_RESULTS)/3_place.odb flow/common/picture.tcl flow/common/picture_view.tcl
@@ -97,15 +103,6 @@ runs/twe_walker_placed.png: $(WALKER_RESULTS)/3_place.odb flow/common/picture.tc
 	  $(OPENROAD) flow/common/picture.tcl
 
 # Continuous integration
-# signoff writes its reports under build/signoff.
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-walker ci-early
-
-ci-signoff:
-	@echo "ci: sign-off lock, design and bench"
-	signoff run signoff/twe_walker.toml --only lock,design,bench
-	signoff run signoff/twe_top.toml --only lock,design,bench
-
-ci-early: $(WALKER_RESULTS)/3_3_place_gp.odb
-	@echo "ci: early sign-off of the placed walker"
-	signoff run signoff/twe_walker.toml --early $<
+.PHONY: ci
+ci:
+	scripts/ci.sh

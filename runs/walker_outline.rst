@@ -101,12 +101,13 @@ register-to-register path that is split between the walker and the top. The
 walker keeps 60% of the 1,000 ps period, so every input and output has an
 input or output delay of 400 ps (``-max``) and 0 ps (``-min``) against the
 mean clock arrival. The 400 ps outside the walker hold the clock-to-output of
-the top's scan flop (81 ps in this kit at SS, from the placed walker's own
-``SDFHx1``), the setup of the capturing flop (about 31 ps), and about 290 ps
-of channel wire, buffers and clock skew between the two registers. Inside the
-walker, 600 ps less the 30 ps uncertainty covers the port buffer and a wire
-across the whole walker to its capture register. In shift every port gets
-3,000 ps, 30% of the 10 ns period, as the top's test pins do.
+the top's scan flop (about 85 ps at SS, as the walker's own ``SDFHx1`` shows
+in `walker_place_2`_), the setup of the capturing flop (about 31 ps), and
+about 280 ps of channel wire, buffers and clock skew between the two
+registers. Inside the walker, 600 ps less the 30 ps uncertainty covers the
+port buffer and a wire across the whole walker to its capture register. In
+shift every port gets 3,000 ps, 30% of the 10 ns period, as the top's test
+pins do.
 
 The sign-off configuration of the walker needs matching port entries,
 because the locked limits give none for this level: input and output

@@ -4,19 +4,19 @@ Walker thread count
 The thread count of ``twe_walker`` was set from the cell count at the first
 synthesis, as the specification asks: the value from 8 to 24 that comes
 nearest 27,000 cells per walker. Both syntheses used ``make walker-synth``
-(RVT, hierarchical, slow corner) on the same RTL, with only the default of
-``THREADS`` changed.
+(RVT, hierarchical, slow corner, adders left to ABC) on the same RTL, with
+only the default of ``THREADS`` changed.
 
 ======== ================= ============== ====================
 THREADS  Cells with macros Flip-flops     Standard-cell area
 ======== ================= ============== ====================
-16       29,503            6,841          4,139.6 um2
+16       29,961            6,841          4,158.6 um2
 8        28,951            6,632          4,026.3 um2
 ======== ================= ============== ====================
 
 Thread contexts are a small part of the walker. Most of its flip-flops are
 the pipeline registers, the two refill buffers, the root table and the
-per-slot sums, so halving the contexts saves only 552 cells. Eight is still
+per-slot sums, so halving the contexts saves only 1,010 cells. Eight is still
 the nearest value to 27,000, and the walker is 7% above the estimate with it.
 
 The bench was run with both values (``make tb-run``). All twelve runs passed
@@ -36,7 +36,8 @@ words force issue bubbles in the forest that reads only one bank. With four
 threads a group cannot fill the issue slot alone, so both groups stay active
 and both banks have free cycles. ``THREADS`` is therefore 8.
 
-Both measured figures lie below 256 because the bench's window starts at the
-take of score 32, which finishes together with score 33 in the other parity
-group, so the window holds 62 documents of work over 63 intervals. The
-window is to be aligned to document pairs.
+The figures in this table lie below 256 because the bench's window then
+opened at the take of score 32, which finishes together with score 33 in the
+other parity group, so the window held 62 documents of work over 63
+intervals. The window now covers whole document pairs, and at 8 threads the
+bench reads 255.81 for the workload and 255.62 for the one-bank forest.

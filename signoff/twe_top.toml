@@ -3,7 +3,7 @@ design = "designs/twe_top.json"
 patience = 3
 
 [files]
-synth = "build/flow_top/results/asap7/twe_top/base/1_synth.v"
+synth = "build/flow_top/results/asap7/twe_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/twe_top/base/6_final.odb"
 gds = "build/flow_top/results/asap7/twe_top/base/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/twe_walker.limits.toml"
 design = "designs/twe_walker.json"
 
 [files]
-synth = "build/flow/twe_walker/results/asap7/twe_walker/base/1_synth.v"
+synth = "build/flow/twe_walker/results/asap7/twe_walker/base/1_2_yosys.v"
 odb = "build/flow/twe_walker/results/asap7/twe_walker/base/6_final.odb"
 gds = "build/flow/twe_walker/results/asap7/twe_walker/base/6_final.gds"
 

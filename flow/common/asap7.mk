@@ -21,16 +21,3 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The kit's full and half adder cells take about 200 ps each at SS, and the
 # stock map chains them through the child offsets of the walker.
 export ADDER_MAP_FILE =
-
-# Floorplan
-export TIE_SEPARATION = 10
-
-# Placement and repair
-export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN = 1
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
-export TNS_END_PERCENT = 100
-
-# Routing
-export MIN_ROUTING_LAYER = M2

@@ -5,6 +5,7 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
 # Count cells, area and threshold flavours
+# Taps count toward the utilization but not toward the cells.
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -20,6 +21,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} {
+    continue
+  }
   incr cells
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
     incr flavour($vt)

@@ -1,7 +1,6 @@
 # Walker partition settings
 
 export DESIGN_NAME = twe_walker
-export DESIGN_NICKNAME = twe_walker
 WALKER_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 export PROJECT_DIR := $(abspath $(WALKER_DIR)/../..)
 SRAM_MACROS = fakeram_256x64
@@ -11,7 +10,6 @@ include $(PROJECT_DIR)/flow/common/asap7.mk
 include $(PROJECT_DIR)/flow/twe_walker/sources.mk
 export VERILOG_FILES = $(WALKER_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/twe_walker.sdc
-export WALKER_SDC = $(SDC_FILE)
 
 # Outline
 export DIE_AREA = 0 0 176.526 126.09
@@ -34,7 +32,6 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/common/stage_end.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/stage_end.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/stage_end.tcl
-export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/twe_walker/place.tcl
 
 # Routing
