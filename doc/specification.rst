@@ -203,9 +203,11 @@ cycle in which the pipeline does not read its bank. A word that has waited
 16 cycles forces one issue bubble, which frees the bank when the bubble reaches
 the feature read stage. Refill therefore always completes.
 
-The walker raises ``ld_stall`` while either buffer holds 8 or more words. The
-register stages between the loader and the walkers let up to 8 further words
-arrive after ``ld_stall`` rises, which the other half of the buffer absorbs.
+The walker raises ``ld_stall`` while either buffer holds 7 or more words,
+counting the word that arrives in the same cycle. The register stages between
+the loader and the walkers let up to 8 further words arrive after ``ld_stall``
+rises, and the word already in the walker's input register makes 16, which is
+the buffer's depth.
 
 A slot ready from the top stays pending in the walker until both refill buffers
 are empty, and ``ld_stall`` is held high meanwhile. No thread can then read a

@@ -40,7 +40,7 @@ step cases make cases-check
 step docs scripts/check_docs.sh
 
 # Function at both levels
-step top-function signoff_step signoff/twe_top.toml --only lock,design,bench,mutants
+step top-function signoff_step signoff/twe_top.toml --only lock,design,bench,coverage,mutants
 step walker-function signoff_step signoff/twe_walker.toml --only lock,design,bench
 
 # Walker through global placement
