@@ -39,6 +39,9 @@ step cases make cases-check
 # Documents
 step docs scripts/check_docs.sh
 
+# Run-time macro views
+step power-views make power-views
+
 # Function at both levels
 step top-function signoff_step signoff/twe_top.toml --only lock,design,bench,coverage,mutants
 step walker-function signoff_step signoff/twe_walker.toml --only lock,design,bench

@@ -2,6 +2,9 @@ include = "signoff/twe_top.limits.toml"
 design = "designs/twe_top.json"
 patience = 3
 
+[vars]
+power_run = "test=virus"
+
 [files]
 synth = "build/flow_top/results/asap7/twe_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/twe_top/base/6_final.odb"
@@ -19,11 +22,22 @@ sdc = ["constraints/twe_top.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = "build/views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib = "build/views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+lib = "build/views/fakeram7_256x32.lib"
+
+# Power from the virus run
+# The top's macros carry idle leakage only in their views (make power-views)
+# and add 1.15 mW each when accessed. The walkers bring their own run's power.
+[power]
+workload = "$power_run"
+macro_mw.fakeram_256x128 = 1.15
+macro_mw.fakeram7_256x32 = 1.15

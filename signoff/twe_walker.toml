@@ -1,6 +1,9 @@
 include = "signoff/twe_walker.limits.toml"
 design = "designs/twe_walker.json"
 
+[vars]
+power_run = "test=virus"
+
 [files]
 synth = "build/flow/twe_walker/results/asap7/twe_walker/base/1_2_yosys.v"
 odb = "build/flow/twe_walker/results/asap7/twe_walker/base/6_final.odb"
@@ -39,6 +42,7 @@ sdc = ["constraints/twe_walker.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = "build/views/fakeram_256x64.lib"
 
 # Top memories, simulated in the bench where the walker stands
 [[macro]]
@@ -48,3 +52,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# Power from the virus run
+# The macros' views carry no internal power and the idle 0.05 mW of leakage
+# (make power-views), and each accessed macro adds 1.15 mW, so an accessed
+# macro draws the 1.2 mW of the specification.
+[power]
+workload = "$power_run"
+macro_mw.fakeram_256x64 = 1.15
