@@ -40,7 +40,8 @@ carried the fix together with the link change of run record
 Results
 -------
 
-Flow mode, slow corner, estimated parasitics.
+Flow mode, slow corner, estimated parasitics. The cell counts of these runs
+include the 4,946 taps and end caps.
 
 =============================== ============ ============
 Figure                          Run 1        Run 3

@@ -44,7 +44,8 @@ inverters beside each walker, 856 cells in all.
 Results
 -------
 
-Flow mode, slow corner, estimated parasitics.
+Flow mode, slow corner, estimated parasitics. The cell counts of these runs
+include the 4,946 taps and end caps.
 
 =============================== ============ ============
 Figure                          Run 3        Run 4

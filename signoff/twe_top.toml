@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 power_run = "test=virus"
+walker_views = "build/flow/twe_walker/views"
 
 [files]
 synth = "build/flow_top/results/asap7/twe_top/base/1_2_yosys.v"
@@ -17,6 +18,22 @@ sdc = ["constraints/twe_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/twe_top.sdc"]
+
+# Test pins in func
+# The specification gives the test pins no functional budget, so they take
+# 30% of the period, as they take 30% of the shift period in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "test_mode", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# Walker partitions
+[[macro]]
+name = "twe_walker"
+lef = "$walker_views/twe_walker.lef"
+gds = "$walker_views/twe_walker.gds"
+lib = { slow = "$walker_views/twe_walker_slow.lib", typical = "$walker_views/twe_walker_typical.lib", fast = "$walker_views/twe_walker_fast.lib" }
 
 # Staging memories, score table and walker banks
 [[macro]]

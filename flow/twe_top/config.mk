@@ -4,26 +4,26 @@ export DESIGN_NAME = twe_top
 export DESIGN_NICKNAME = twe_top
 TOP_CONFIG_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 export PROJECT_DIR := $(abspath $(TOP_CONFIG_DIR)/../..)
-SRAM_MACROS = fakeram_256x128 fakeram7_256x32
+# The walker's bank view is read too, because slang resolves every module
+# that the walker's RTL names, although the walker is a black box here.
+SRAM_MACROS = fakeram_256x128 fakeram7_256x32 fakeram_256x64
 include $(PROJECT_DIR)/flow/common/asap7.mk
 
-# Walker views
-# Synthesis reads the slow view, so the walker is a black box with the area
-# of its outline. The platform appends its own libraries to LIB_FILES.
-WALKER_VIEWS ?= $(PROJECT_DIR)/build/flow_top/walker
-export LIB_FILES = $(WALKER_VIEWS)/twe_walker_slow.lib
-export ADDITIONAL_LEFS += $(WALKER_VIEWS)/twe_walker.lef
-export SLOW_LIB_FILES += $(WALKER_VIEWS)/twe_walker_slow.lib
-export FAST_LIB_FILES += $(WALKER_VIEWS)/twe_walker_fast.lib
-
 # Sources
-# The walker's own files stay out, so that its Liberty view defines it.
-WALKER_ONLY_RTL = %/twe_walker.sv %/twe_walker_%.sv %/twe_sram_256x64.sv
-TOP_VERILOG ?= $(filter-out $(WALKER_ONLY_RTL),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# Synthesis reads the walker's RTL for its ports alone, so it needs no view
+# of the placed walker.
+TOP_VERILOG ?= $(wildcard $(PROJECT_DIR)/rtl/*.sv)
 export VERILOG_FILES = $(TOP_VERILOG)
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/twe_top/synth_keep.tcl
+export SYNTH_BLACKBOXES = twe_walker
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/twe_top/synth_hooks.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/twe_top.sdc
 export TOP_SDC = $(SDC_FILE)
+
+# Walker views
+TOP_WALKER_VIEWS ?= $(PROJECT_DIR)/build/flow_top/walker
+export ADDITIONAL_LEFS += $(TOP_WALKER_VIEWS)/twe_walker.lef
+export SLOW_LIB_FILES += $(TOP_WALKER_VIEWS)/twe_walker_slow.lib
+export FAST_LIB_FILES += $(TOP_WALKER_VIEWS)/twe_walker_fast.lib
 
 # Outline
 # The die is sized from the walker master in outline.tcl.

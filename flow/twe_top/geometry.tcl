@@ -38,7 +38,6 @@ set stage_master [$db findMaster fakeram_256x128]
 set stage_width [ord::dbu_to_microns [$stage_master getWidth]]
 set stage_height [ord::dbu_to_microns [$stage_master getHeight]]
 set score_master [$db findMaster fakeram7_256x32]
-set score_width [ord::dbu_to_microns [$score_master getWidth]]
 set score_height [ord::dbu_to_microns [$score_master getHeight]]
 set walker_strip 6.48
 set macro_gap [expr {2 * $::env(MACRO_HALO)}]

@@ -39,9 +39,9 @@ proc through_inverter {cell net} {
 # Move each walker's own port registers beside its pins
 # A register is the walker's own when it alone drives or loads the pin, or
 # does so through one inverter, since the scan flops have only QN. Scan
-# connections do not count. It stays
-# FIRM through global placement, so that the rest of the logic is placed
-# around it, and is released before legalization.
+# connections do not count. The register stays FIRM through global
+# placement, so that the rest of the logic is placed around it, and is
+# released before legalization.
 foreach walker [$block getInsts] {
   if {[[$walker getMaster] getName] ne "twe_walker"} continue
   set moved 0

@@ -15,19 +15,19 @@ FLOW_HOME ?= /opt/orfs/flow
 # Synthesis maps to RVT alone, and repair may use the other flavours.
 top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_top/config.mk WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(2)' $(1)
+  NUM_CORES=$(TOP_CORES) TOP_WALKER_VIEWS=$(TOP_WALKER_VIEWS) DONT_USE_CELLS='$(2)' $(1)
 
 # Walker views
 # The walker abstract is written from its placed database, one corner per
 # session, from an SDC without port drivers so that the clock's driving cell
-# stays out of every arc.
-WALKER_PLACED ?= $(TOP_ROOT)/build/flow/twe_walker/results/asap7/twe_walker/base/3_place.odb
-WALKER_VIEWS ?= $(TOP_WORK)/walker
-WALKER_ABSTRACT_WORK = $(TOP_WORK)/walker_abstract
-WALKER_ABSTRACT_RESULTS = $(WALKER_ABSTRACT_WORK)/results/asap7/twe_walker/base
+# stays out of every arc. Point TOP_WALKER_VIEWS at other views to use them.
+TOP_WALKER_PLACED ?= $(TOP_ROOT)/build/flow/twe_walker/results/asap7/twe_walker/base/3_place.odb
+TOP_WALKER_VIEWS ?= $(TOP_WORK)/walker
+TOP_ABSTRACT_WORK = $(TOP_WORK)/walker_abstract
+TOP_ABSTRACT_RESULTS = $(TOP_ABSTRACT_WORK)/results/asap7/twe_walker/base
 # Sign-off also times the typical corner, which the walker's flow leaves out.
-walker_abstract = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_walker/config.mk WORK_HOME=$(WALKER_ABSTRACT_WORK) \
+top_abstract = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_walker/config.mk WORK_HOME=$(TOP_ABSTRACT_WORK) \
   NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=3_place CORNERS=$(1) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 
@@ -35,41 +35,50 @@ walker_abstract = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_SOURCES ?= $(wildcard $(TOP_ROOT)/rtl/*.sv)
 TOP_SETTINGS = $(TOP_ROOT)/flow/twe_top/config.mk $(TOP_ROOT)/flow/common/asap7.mk
 TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_ROOT)/constraints/twe_top.sdc $(TOP_SETTINGS) \
-  $(WALKER_VIEWS)/twe_walker_slow.lib $(TOP_ROOT)/flow/twe_top/synth_keep.tcl
-TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(WALKER_VIEWS)/twe_walker.lef \
-  $(WALKER_VIEWS)/twe_walker_slow.lib $(WALKER_VIEWS)/twe_walker_fast.lib \
+  $(TOP_ROOT)/flow/twe_top/synth_hooks.tcl
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_WALKER_VIEWS)/twe_walker.lef \
+  $(TOP_WALKER_VIEWS)/twe_walker_slow.lib $(TOP_WALKER_VIEWS)/twe_walker_fast.lib \
   $(addprefix $(TOP_ROOT)/flow/twe_top/,geometry.tcl outline.tcl pins.tcl macros.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_ROOT)/flow/common/dont_use.tcl
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) \
   $(addprefix $(TOP_ROOT)/flow/twe_top/,stages.tcl release.tcl) \
   $(TOP_ROOT)/flow/common/stage_report.tcl
 
-.PHONY: top-walker-views top-synth top-floorplan top-place top-picture top-clean
+.PHONY: top-walker-views top-synth-blackbox top-synth top-floorplan top-place top-picture top-clean
 
 # Walker abstract
-top-walker-views: $(WALKER_VIEWS)/twe_walker.lef
+top-walker-views: $(TOP_WALKER_VIEWS)/twe_walker.lef
 
-$(WALKER_VIEWS)/twe_walker.lef: $(WALKER_PLACED)
-	@echo "top: walker views from $(WALKER_PLACED)"
-	mkdir -p $(WALKER_ABSTRACT_RESULTS) $(WALKER_VIEWS)
-	cp $(WALKER_PLACED) $(WALKER_ABSTRACT_RESULTS)/3_place.odb
-	grep -v set_driving_cell $(basename $(WALKER_PLACED)).sdc > $(WALKER_ABSTRACT_RESULTS)/3_place.sdc
-	$(call walker_abstract,slow)
-	$(call walker_abstract,fast)
-	$(call walker_abstract,typical)
-	cp $(addprefix $(WALKER_ABSTRACT_RESULTS)/twe_walker_,slow.lib fast.lib typical.lib) $(WALKER_VIEWS)/
-	cp $(WALKER_ABSTRACT_RESULTS)/twe_walker.lef $(WALKER_VIEWS)/twe_walker.lef
+$(TOP_WALKER_VIEWS)/twe_walker.lef: $(TOP_WALKER_PLACED)
+	@echo "top: walker views from $(TOP_WALKER_PLACED)"
+	mkdir -p $(TOP_ABSTRACT_RESULTS) $(TOP_WALKER_VIEWS)
+	cp $(TOP_WALKER_PLACED) $(TOP_ABSTRACT_RESULTS)/3_place.odb
+	grep -v set_driving_cell $(basename $(TOP_WALKER_PLACED)).sdc > $(TOP_ABSTRACT_RESULTS)/3_place.sdc
+	$(call top_abstract,slow)
+	$(call top_abstract,fast)
+	$(call top_abstract,typical)
+	cp $(addprefix $(TOP_ABSTRACT_RESULTS)/twe_walker_,slow.lib fast.lib typical.lib) $(TOP_WALKER_VIEWS)/
+	cp $(TOP_ABSTRACT_RESULTS)/twe_walker.lef $(TOP_WALKER_VIEWS)/twe_walker.lef
 
 # Synthesis
+# The netlist needs only the RTL, so CI can check the constraints on it
+# before any walker is placed. Its database needs the walker views.
+top-synth-blackbox: $(TOP_RESULTS)/1_synth.v
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_STAMPS)/synth: $(WALKER_VIEWS)/twe_walker.lef FORCE
+$(TOP_STAMPS)/synth: FORCE
 	@$(call stamp,$@,$(TOP_SYNTH_INPUTS))
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+$(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth
 	@echo "top: synthesis with the walker as a black box"
 	$(call top_orfs,clean_synth,$(SYNTH_DONT_USE))
-	$(call top_orfs,synth,$(SYNTH_DONT_USE))
+	$(call top_orfs,do-yosys-canonicalize,$(SYNTH_DONT_USE))
+	$(call top_orfs,do-yosys,$(SYNTH_DONT_USE))
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_synth.v $(TOP_WALKER_VIEWS)/twe_walker.lef
+	@echo "top: netlist database with the walker views"
+	$(call top_orfs,do-1_synth,$(SYNTH_DONT_USE))
 
 # Floorplan, walker and SRAM placement, pins and power grid
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
