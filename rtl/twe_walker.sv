@@ -246,7 +246,7 @@ module twe_walker #(
 
     twe_sram_256x64 u_bank (
       .clk         (clk),
-      .ce          (pipe_read || refill_write),
+      .ce          (pipe_read || !refill_empty[k]),
       .we          (refill_write),
       .addr        (pipe_read ? feature_row : refill_row),
       .wdata       (refill_data),

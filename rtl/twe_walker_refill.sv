@@ -53,15 +53,13 @@ module twe_walker_refill (
   assign write_data = entry[read_pointer][63:0];
 
   // Track pointers and count
-  always_comb begin
-    count_next = count;
-    if (push && !write) begin
-      count_next = count + 5'd1;
-    end
-    else if (!push && write) begin
-      count_next = count - 5'd1;
-    end
-  end
+  // The pipeline's bank choice arrives late, so the count is formed for both outcomes of the write and selected last.
+  logic [4:0] count_kept;
+  logic [4:0] count_drained;
+
+  assign count_kept = count + 5'(push);
+  assign count_drained = count_kept - 5'd1;
+  assign count_next = write ? count_drained : count_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin

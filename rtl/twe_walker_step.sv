@@ -58,6 +58,21 @@ module twe_walker_step (
     end
   end
 
+  // Count stored children in every bank word
+  // The counts are taken before the rotation, where they are hidden behind the fanout of the offset. Entry j counts
+  // bitmap bits 0 to 4j+3.
+  logic [3:0] window_prefix [8][3];
+  logic [3:0] header_prefix [3];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      window_prefix[b][0] = 4'(window[b][16]) + 4'(window[b][17]) + 4'(window[b][18]) + 4'(window[b][19]);
+      for (int j = 1; j < 3; j++) begin
+        window_prefix[b][j] = window_prefix[b][j-1] + 4'(window[b][16+4*j]) + 4'(window[b][17+4*j]) + 4'(window[b][18+4*j]) + 4'(window[b][19+4*j]);
+      end
+    end
+  end
+
   // Rotate the window to the record
   logic [63:0] record [8];
   logic [63:0] header;
@@ -66,6 +81,9 @@ module twe_walker_step (
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       record[k] = window[3'(k) + s2_offset];
+    end
+    for (int j = 0; j < 3; j++) begin
+      header_prefix[j] = window_prefix[s2_offset][j];
     end
   end
 
@@ -84,9 +102,13 @@ module twe_walker_step (
   logic [10:0]  s3_base;
   logic [15:0]  s3_threshold0;
   logic [447:0] s3_body;
+  logic [3:0]   s3_prefix [3];
 
   always_ff @(posedge clk) begin
     s3_slot <= s2_slot;
+    for (int j = 0; j < 3; j++) begin
+      s3_prefix[j] <= header_prefix[j];
+    end
     s3_bank <= feature_bank;
     s3_lane <= header[1:0];
     s3_count <= header[11:8];
@@ -102,8 +124,8 @@ module twe_walker_step (
   // Select the feature lane
   logic [63:0] feature_word;
   logic [15:0] feature;
-  logic [2:0]  group_count [4];
   logic [3:0]  below [16];
+  logic [6:0]  multiple [16];
   logic [6:0]  child_offset [16];
   logic [3:0]  leaf_index [16];
   logic [14:0] count_mask;
@@ -114,16 +136,8 @@ module twe_walker_step (
 
   // Count stored children below each child
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      group_count[j] = 3'(s3_bitmap[4*j]) + 3'(s3_bitmap[4*j+1]) + 3'(s3_bitmap[4*j+2]) + 3'(s3_bitmap[4*j+3]);
-    end
     for (int c = 0; c < 16; c++) begin
-      below[c] = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (j < c / 4) begin
-          below[c] = below[c] + 4'(group_count[j]);
-        end
-      end
+      below[c] = (c >= 4) ? s3_prefix[c/4 - 1] : '0;
       for (int i = 0; i < 16; i++) begin
         if (i >= 4 * (c / 4) && i < c) begin
           below[c] = below[c] + 4'(s3_bitmap[i]);
@@ -135,9 +149,14 @@ module twe_walker_step (
   // Locate leaves and child offsets
   assign leaf_start = 5'd2 + {1'b0, 3'(({1'b0, s3_count} + 5'd2) >> 2), 1'b0};
 
+  // Take the record size times the count from a table
+  // The table depends on the stride alone and is ready long before the counts, so each offset is a select, not a multiply.
   always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      multiple[k] = 7'({1'b0, s3_stride} + 4'd1) * 7'(k);
+    end
     for (int c = 0; c < 16; c++) begin
-      child_offset[c] = 7'({1'b0, s3_stride} + 4'd1) * 7'(below[c]);
+      child_offset[c] = multiple[below[c]];
       leaf_index[c] = 4'(leaf_start + 5'(c) - 5'(below[c]));
     end
     for (int k = 0; k < 15; k++) begin

@@ -31,6 +31,7 @@ module twe_walker_threads #(
     logic [7:0] row0;
     logic [7:0] row1;
     logic [2:0] offset;
+    logic [7:0] row0_banks;
   } context_t;
 
   logic [THREADS-1:0] active;
@@ -38,12 +39,12 @@ module twe_walker_threads #(
   logic [THREADS-1:0] enabled;
   context_t           context_q [THREADS];
 
-  logic [THREADS-1:0] eligible;
   logic [THREADS-1:0] priority_mask;
-  logic [THREADS-1:0] masked;
+  logic [THREADS-1:0] priority_next;
   logic [THREADS-1:0] grant;
-  logic [THREADS-1:0] grant_low;
-  logic [THREADS-1:0] grant_high;
+  logic               grant_any;
+  logic [THREADS-1:0] issue_grant;
+  logic [THREADS-1:0] in_flight_next;
   logic [THREAD_BITS-1:0] grant_index;
   context_t           issue_context;
 
@@ -53,14 +54,14 @@ module twe_walker_threads #(
   logic [THREAD_BITS-1:0] wb_thread;
   logic [THREADS-1:0]     wb_hit;
   logic                   wb_group;
-  logic [18:0]            wb_rows;
+  logic [26:0]            wb_rows;
 
   logic [1:0]         job_valid;
   context_t           job [2];
   logic [1:0]         job_taken;
-  logic [1:0]         wb_takes_job;
-  logic [THREADS-1:0] free_grant;
   logic [THREADS-1:0] load_job;
+  logic [THREADS-1:0] active_next;
+  logic [HALF-1:0]    pick [2];
 
   // Limit contexts per group
   always_ff @(posedge clk) begin
@@ -74,27 +75,21 @@ module twe_walker_threads #(
     end
   end
 
-  // Arbitrate round robin
-  assign eligible = bubble ? '0 : (active & ~in_flight);
-  assign masked = eligible & priority_mask;
+  // Pick the first eligible thread above the last grant, else the first one
+  function automatic logic [THREADS-1:0] arbitrate(input logic [THREADS-1:0] eligible, input logic [THREADS-1:0] mask);
+    logic [THREADS-1:0] masked;
+    logic [THREADS-1:0] first_low;
+    logic [THREADS-1:0] first_high;
+    masked = eligible & mask;
+    first_low = eligible & ~(eligible - THREADS'(1));
+    first_high = masked & ~(masked - THREADS'(1));
+    return (masked != '0) ? first_high : first_low;
+  endfunction
 
-  always_comb begin
-    grant_low = '0;
-    grant_high = '0;
-    for (int t = THREADS - 1; t >= 0; t--) begin
-      if (eligible[t]) begin
-        grant_low = '0;
-        grant_low[t] = 1'b1;
-      end
-      if (masked[t]) begin
-        grant_high = '0;
-        grant_high[t] = 1'b1;
-      end
-    end
-  end
-
-  assign grant = (masked != '0) ? grant_high : grant_low;
-  assign issue_valid = (eligible != '0);
+  // Issue from the registered grant
+  // A refill bubble only withholds the issue. The grant and the bank rows do not wait for it.
+  assign issue_valid = grant_any && !bubble;
+  assign issue_grant = issue_valid ? grant : '0;
 
   always_comb begin
     grant_index = '0;
@@ -105,14 +100,21 @@ module twe_walker_threads #(
     end
   end
 
+  always_comb begin
+    priority_next = priority_mask;
+    if (issue_valid) begin
+      for (int t = 0; t < THREADS; t++) begin
+        priority_next[t] = (grant & ((THREADS'(1) << t) - THREADS'(1))) != '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_mask <= '0;
     end
-    else if (issue_valid) begin
-      for (int t = 0; t < THREADS; t++) begin
-        priority_mask[t] <= (grant & ((THREADS'(1) << t) - THREADS'(1))) != '0;
-      end
+    else begin
+      priority_mask <= priority_next;
     end
   end
 
@@ -128,12 +130,9 @@ module twe_walker_threads #(
   assign issue_offset = issue_context.offset;
 
   // Form the eight bank rows
-  logic [7:0] first_row_banks;
-
-  assign first_row_banks = 8'hff << issue_context.offset;
-
+  // The context holds which banks take the first row, so no offset decode sits between the grant and the banks.
   for (genvar b = 0; b < 8; b++) begin : g_row
-    assign bank_row[b] = first_row_banks[b] ? issue_context.row0 : issue_context.row1;
+    assign bank_row[b] = issue_context.row0_banks[b] ? issue_context.row0 : issue_context.row1;
   end
 
   // Carry thread tags to write-back
@@ -156,35 +155,78 @@ module twe_walker_threads #(
   assign wb_valid = tag_valid[LOOP-2];
   assign wb_thread = tag_thread[LOOP-2];
   assign wb_group = wb_thread >= THREAD_BITS'(HALF);
-  assign wb_rows = {wb_addr[10:3], wb_addr[10:3] + 8'd1, wb_addr[2:0]};
+  assign wb_rows = {wb_addr[10:3], wb_addr[10:3] + 8'd1, wb_addr[2:0], 8'hff << wb_addr[2:0]};
 
   for (genvar t = 0; t < THREADS; t++) begin : g_hit
     assign wb_hit[t] = wb_valid && (wb_thread == THREAD_BITS'(t));
   end
 
-  // Hand jobs to finishing threads first, then to one free thread
-  for (genvar g = 0; g < 2; g++) begin : g_assign
+  // Find one free thread per group
+  for (genvar g = 0; g < 2; g++) begin : g_free
     logic [HALF-1:0] free;
-    logic [HALF-1:0] pick;
 
-    assign wb_takes_job[g] = wb_valid && !wb_is_node && (wb_group == 1'(g)) && job_valid[g] && enabled[wb_thread];
-
-    for (genvar i = 0; i < HALF; i++) begin : g_free
+    for (genvar i = 0; i < HALF; i++) begin : g_thread
       assign free[i] = !active[g*HALF + i] && enabled[g*HALF + i];
     end
 
-    always_comb begin
-      pick = '0;
-      for (int i = HALF - 1; i >= 0; i--) begin
-        if (free[i]) begin
-          pick = '0;
-          pick[i] = 1'b1;
-        end
+    assign pick[g] = free & ~(free - HALF'(1));
+  end
+
+  // Settle the threads for both write-back outcomes
+  // Whether the step ends at a node or a leaf is known late in the cycle. Job hand-out, thread state and the next grant
+  // are formed for both outcomes and selected by it last.
+  logic [THREADS-1:0] load_if [2];
+  logic [THREADS-1:0] active_if [2];
+  logic [THREADS-1:0] grant_if [2];
+  logic [1:0]         grant_any_if;
+  logic [1:0]         job_taken_if [2];
+
+  for (genvar n = 0; n < 2; n++) begin : g_outcome
+    logic               leaf;
+    logic [1:0]         takes_job;
+    logic [THREADS-1:0] eligible_next;
+
+    assign leaf = wb_valid && (n == 0);
+
+    // Hand jobs to finishing threads first, then to one free thread
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      assign takes_job[g] = leaf && (wb_group == 1'(g)) && job_valid[g] && enabled[wb_thread];
+      assign job_taken_if[n][g] = job_valid[g] && (takes_job[g] || (pick[g] != '0));
+
+      for (genvar i = 0; i < HALF; i++) begin : g_thread
+        localparam int T = g*HALF + i;
+
+        assign load_if[n][T] = (wb_hit[T] && leaf && job_valid[g] && enabled[T]) || (job_valid[g] && !takes_job[g] && pick[g][i]);
+        assign active_if[n][T] = load_if[n][T] || (active[T] && !(wb_hit[T] && leaf));
       end
     end
 
-    assign free_grant[g*HALF +: HALF] = (job_valid[g] && !wb_takes_job[g]) ? pick : '0;
-    assign job_taken[g] = wb_takes_job[g] || (pick != '0 && job_valid[g]);
+    assign eligible_next = active_if[n] & ~in_flight_next;
+    assign grant_if[n] = arbitrate(eligible_next, priority_next);
+    assign grant_any_if[n] = eligible_next != '0;
+  end
+
+  assign load_job = wb_is_node ? load_if[1] : load_if[0];
+  assign active_next = wb_is_node ? active_if[1] : active_if[0];
+  assign job_taken = wb_is_node ? job_taken_if[1] : job_taken_if[0];
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_in_flight
+    assign in_flight_next[t] = issue_grant[t] || (in_flight[t] && !wb_hit[t]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant <= '0;
+      grant_any <= 1'b0;
+      active <= '0;
+      in_flight <= '0;
+    end
+    else begin
+      grant <= wb_is_node ? grant_if[1] : grant_if[0];
+      grant_any <= wb_is_node ? grant_any_if[1] : grant_any_if[0];
+      active <= active_next;
+      in_flight <= in_flight_next;
+    end
   end
 
   // Update contexts
@@ -196,7 +238,6 @@ module twe_walker_threads #(
     context_t context_reg;
 
     assign node_step = wb_hit[t] && wb_is_node;
-    assign load_job[t] = (wb_hit[t] && !wb_is_node && job_valid[G] && enabled[t]) || free_grant[t];
 
     twe_clock_gate u_context_gate (
       .clk          (clk),
@@ -213,27 +254,6 @@ module twe_walker_threads #(
     end
 
     assign context_q[t] = context_reg;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        active[t] <= 1'b0;
-        in_flight[t] <= 1'b0;
-      end
-      else begin
-        if (load_job[t]) begin
-          active[t] <= 1'b1;
-        end
-        else if (wb_hit[t] && !wb_is_node) begin
-          active[t] <= 1'b0;
-        end
-        if (grant[t]) begin
-          in_flight[t] <= 1'b1;
-        end
-        else if (wb_hit[t]) begin
-          in_flight[t] <= 1'b0;
-        end
-      end
-    end
   end
 
   assign threads_active = (active != '0);
@@ -346,6 +366,7 @@ module twe_walker_threads #(
         job_reg.row0 <= root_now[10:3];
         job_reg.row1 <= root_now[10:3] + 8'd1;
         job_reg.offset <= root_now[2:0];
+        job_reg.row0_banks <= 8'hff << root_now[2:0];
       end
     end
 
@@ -372,6 +393,13 @@ module twe_walker_threads #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       loop_bound: assert ((in_flight & ~in_pipeline) == '0);
+    end
+  end
+
+  // Check the registered grant against the thread state
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      grant_current: assert (grant == arbitrate(active & ~in_flight, priority_mask));
     end
   end
 

@@ -1,8 +1,8 @@
 #!/bin/bash
-# Usage: [THREADS=N] tests/walker/run.sh [+corrupt] [+threads=N]
+# Usage: [THREADS=N] [SMOKE_BUILD=DIR] tests/walker/run.sh [+corrupt] [+threads=N]
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/rtl_walker/smoke
+work=${SMOKE_BUILD:-$root/build/rtl_walker/smoke}
 mkdir -p "$work"
 rm -f "$work/walker_smoke.vvp" "$work/walker_smoke.log"
 
