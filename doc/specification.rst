@@ -36,8 +36,11 @@ Walrus-TWE interface.
 
 The block is therefore about 126,000 cells and 43 macros. The parameter
 ``THREADS`` of ``twe_walker`` is the number of thread contexts in a walker. It
-moves the size of a walker more than anything else. It is planned at 16 and may
-be set from 8 to 24, always even, once the first synthesis has been counted.
+was planned at 16 and may be set from 8 to 24, always even, once the first
+synthesis has been counted. It is 8, the value that comes nearest 27,000 cells:
+the walker synthesized to 28,951 cells with 8 threads and 29,961 with 16, so
+the contexts move its size less than the pipeline registers, refill buffers,
+root table and partial sums do.
 
 
 Node store
@@ -146,9 +149,10 @@ Each step of each thread passes six stages.
    * - Stage
      - Work
    * - issue
-     - Choose the oldest ready thread. Form the eight bank rows for node
-       address A (row A div 8, or the next row, modulo 256, for banks below A
-       mod 8) and drive the node banks.
+     - Take the thread granted in the cycle before, in round-robin order among
+       the ready threads. Form the eight bank rows for node address A (row A
+       div 8, or the next row, modulo 256, for banks below A mod 8) from the
+       rows and bank mask stored in its context, and drive the node banks.
    * - node read
      - The eight node banks read. The 512-bit window is registered beside the
        banks.
@@ -168,8 +172,12 @@ A thread can issue again six cycles after its previous issue. The bound on the
 walk loop is seven cycles, and the seventh is held in reserve for one more
 register between the node banks and the rotator. That register is added only if
 the placed walker cannot bring the banks and the rotator together in one cycle.
-The leaf score is added to the partial sum in a stage after the child stage,
-outside the loop. The RTL carries an assertion that a thread is eligible to
+The grant for the next issue is chosen one cycle ahead from the state that the
+threads will have, for both outcomes of the step in the child stage, so the
+issue stage only selects a stored context. The leaf score is added to the
+partial sum two stages after the child stage, outside the loop: the first
+reads the slot's sum into a register and the second adds the score and writes
+it back, with a bypass when two leaves of one slot follow each other. The RTL carries an assertion that a thread is eligible to
 issue at most seven cycles after its previous issue.
 
 
@@ -221,16 +229,19 @@ Throughput
 A forest of 256 trees of mean depth four needs 1,024 steps per document, 256 in
 each walker. A walker issues one step per cycle whenever a thread is ready.
 With the loop at six cycles, or seven with the reserve register, seven ready
-threads keep issue busy. With THREADS at 16, a parity group of eight threads
-can do this alone, which covers the cycles in which the other group changes
-documents. Four walkers then finish one document per 256 cycles, the required
+threads keep issue busy. THREADS is 8, so a parity group has four threads and
+issues in at most four of every six cycles on its own. Consecutive documents
+alternate parity, so in steady state both groups have work and eight threads
+keep issue busy. With 16 threads one group could run ahead alone, and a forest
+that reads one bank then forced refill bubbles (the thread count record in
+runs/ gives 277.7 cycles per document against 255.6 with 8). Four walkers then finish one document per 256 cycles, the required
 rate. The limit has no slack. No bubble is allowed at job changes, at document
 changes or for refill in steady state.
 
 Refill adds 32 words per document, 16 to each bank. The loader deals documents
 to resident slots in turn (document j to slot j mod 16). Consecutive documents
-alternate parity, and both groups have work. Issue from the oldest ready thread
-divides the issue cycles about evenly between the groups. Consider a forest
+alternate parity, and both groups have work. Round-robin issue over all
+ready threads divides the issue cycles about evenly between the groups. Consider a forest
 whose splits test only features with bit 2 clear. The even group then reads
 only bank 0 and the odd group only bank 1, and each bank is read in about half
 of the cycles. Each bank has about 128 free cycles per document for its 16
