@@ -1,0 +1,72 @@
+# Walrus-TWE
+
+Walrus-TWE is the tree-walk engine of a search-ranking inference accelerator.
+It scores documents against a boosted ranking forest in ASAP7 at 1.0 GHz.
+Four identical walker partitions (`twe_walker`, instances `u_walker0` to
+`u_walker3`) each hold a quarter of the trees in eight 256x64 node banks and
+walk them for 16 resident documents, whose features sit in two 256x64 banks.
+The top (`twe_top`) takes documents and forests on a 64-bit AXI4-Stream,
+stages documents in two 256x128 memories, sums the four partial sums in a
+256x32 table and returns tagged 32-bit scores in document order. A
+request/acknowledge register port on its own clock controls the engine and
+its March memory test. The block has 43 SRAM macros.
+
+<img src="runs/twe_top_placed.png" width="520" alt="twe_top placed, with the band of the top's logic on the west edge and the four walkers">
+
+The design is not signed off. Both levels are placed on their designed
+floorplans. The clock trees, routing, GDS and the whole sign-off runs are
+open items, listed in `signoff/pending`.
+
+## Targets and results
+
+SS, 0.63 V, 100 C with 5% OCV, 10% on the typical-only SRAM views, so every
+slack below is an estimate. Clocks are ideal until the clock tree is built.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, walker, setup WNS after placement | 1.0 GHz | +1.3 ps (ideal clocks) | `runs/walker_place_2.rst` |
+| Core clock, top, setup WNS after placement | 1.0 GHz | +52.9 ps (ideal clocks) | `runs/top_place_3.rst`, run 9 |
+| Hold at FF after placement | 0 ps | +1.1 ps walker, +1.4 ps top (ideal clocks) | same runs |
+| Throughput, 256 trees of mean depth 4 | 256 cycles per document | 255.81 | bench `+test=workload` |
+| Throughput, forest testing one feature bank | 256 | 255.62 | bench `+test=bank0` |
+| Walk loop, issue to the same thread's next issue | 7 cycles | 6 | bench `+test=loop` |
+| Walker cells at synthesis (THREADS = 8) | about 27,000 | 28,951 | `runs/walker_threads.rst` |
+| Top cells of its own at synthesis | about 18,000 | 19,594 | `runs/top_place_3.rst` |
+| Walker utilization | 54% | 53.9% | `runs/walker_outline.rst` |
+| Walker outline | 1.4:1 | 176.526 x 126.09 um, 1.400:1 | `runs/walker_outline.rst` |
+| Block outline | 1.6:1 | 424.224 x 265.14 um, 1.600:1 | `runs/top_floorplan.rst` |
+| Channels between partitions | 12 um | 11.988 um and 11.832 um | `runs/top_floorplan.rst` |
+| SLVT share | 25% | 0.3% walker, 0.0% top, after placement repair | placement runs |
+| Insertion delay | 595 ps | not built yet | |
+| Skew | 80 ps per partition, 100 ps block | not built yet | |
+| Static IR drop at 1.25 x virus power | 3% per rail | not run yet | |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants`, twe_top |
+| RTL coverage | 90% of lines and branches | 100% lines, 99.27% branches | `signoff run --only coverage`, twe_top |
+
+## Using the repository
+
+Every result is rebuilt from committed files with `make`. The sign-off tool
+is the installed `signoff` command, which the project needs and does not
+contain; only `SIGNOFF PASS` from it is sign-off. Its configurations are
+`signoff/twe_walker.toml` and `signoff/twe_top.toml`, with the locked limits
+beside them.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the integration checks (`.ci/run` calls it) |
+| `make model-check`, `make cases-check` | the reference model's checks, and the committed bench cases against their generator |
+| `make tb-run` | the twelve bench runs in Verilator |
+| `make walker-place`, `make top-place` | each level through placement |
+| `make ci-walker` | the walker through global placement with its constraint, supply and floorplan checks |
+| `make scripts` | the project's own checks beside the sign-off command |
+
+The tools are those installed on the machine: Yosys with its slang front end,
+OpenROAD and its flow scripts with the ASAP7 platform, Verilator, Icarus
+Verilog, OpenSTA, KLayout and docutils.
+
+## Documents
+
+* `doc/specification.rst`: the design, floorplan, clocking, power and budgets
+* `doc/interface.rst`: ports, packets, registers and resets
+* `doc/design_review.rst`: faults found in the plan and what covers each
+* `runs/README.rst`: the table of runs and their records
