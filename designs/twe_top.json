@@ -78,7 +78,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "twe_walker"
   ],
   "platform": "asap7",
   "flow": {
