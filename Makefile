@@ -19,12 +19,26 @@ WALKER_FLOORPLAN_INPUTS = $(WALKER_STAMPS)/synth.sha flow/common/dont_use.tcl fl
   flow/common/stage_report.tcl flow/twe_walker/pins.tcl flow/twe_walker/macros.tcl flow/twe_walker/pdn.tcl
 WALKER_GLOBAL_PLACE_INPUTS = $(WALKER_STAMPS)/floorplan.sha
 WALKER_PLACE_INPUTS = $(WALKER_STAMPS)/global_place.sha flow/twe_walker/place.tcl
+WALKER_SCAN_INPUTS = $(WALKER_STAMPS)/place.sha flow/common/scan_stitch.tcl flow/twe_walker/scan.tcl \
+  flow/common/stage_end.tcl flow/common/stage_report.tcl
+WALKER_CTS_INPUTS = $(WALKER_STAMPS)/scan.sha flow/twe_walker/backend.mk flow/common/cts_pre.tcl \
+  flow/common/cts_post.tcl flow/common/clock_report.tcl
+WALKER_GRT_INPUTS = $(WALKER_STAMPS)/cts.sha flow/common/grt_post.tcl
+WALKER_ROUTE_INPUTS = $(WALKER_STAMPS)/grt.sha
+WALKER_FINAL_INPUTS = $(WALKER_STAMPS)/route.sha
+WALKER_SCAN_CHAINS = $(WALKER_RESULTS)/scan_chains.tsv
 
 .PHONY: walker-synth walker-floorplan walker-global-place walker-place walker-report
+.PHONY: walker-scan walker-cts walker-grt walker-route walker-final walker-views
 walker-synth: $(WALKER_RESULTS)/1_synth.odb
 walker-floorplan: $(WALKER_RESULTS)/2_floorplan.odb
 walker-global-place: $(WALKER_RESULTS)/3_3_place_gp.odb
-walker-place: $(WALKER_RESULTS)/3_place.odb
+walker-place: $(WALKER_RESULTS)/3_5_place_dp.odb
+walker-scan: $(WALKER_RESULTS)/3_6_scan.odb
+walker-cts: $(WALKER_RESULTS)/4_cts.odb
+walker-grt: $(WALKER_RESULTS)/5_1_grt.odb
+walker-route: $(WALKER_RESULTS)/5_route.odb
+walker-final: $(WALKER_RESULTS)/6_final.gds
 
 # Content stamps
 $(WALKER_STAMPS)/synth.sha: FORCE
@@ -35,6 +49,16 @@ $(WALKER_STAMPS)/global_place.sha: $(WALKER_STAMPS)/floorplan.sha FORCE
 	@$(call stamp,$@,$(WALKER_GLOBAL_PLACE_INPUTS))
 $(WALKER_STAMPS)/place.sha: $(WALKER_STAMPS)/global_place.sha FORCE
 	@$(call stamp,$@,$(WALKER_PLACE_INPUTS))
+$(WALKER_STAMPS)/scan.sha: $(WALKER_STAMPS)/place.sha FORCE
+	@$(call stamp,$@,$(WALKER_SCAN_INPUTS))
+$(WALKER_STAMPS)/cts.sha: $(WALKER_STAMPS)/scan.sha FORCE
+	@$(call stamp,$@,$(WALKER_CTS_INPUTS))
+$(WALKER_STAMPS)/grt.sha: $(WALKER_STAMPS)/cts.sha FORCE
+	@$(call stamp,$@,$(WALKER_GRT_INPUTS))
+$(WALKER_STAMPS)/route.sha: $(WALKER_STAMPS)/grt.sha FORCE
+	@$(call stamp,$@,$(WALKER_ROUTE_INPUTS))
+$(WALKER_STAMPS)/final.sha: $(WALKER_STAMPS)/route.sha FORCE
+	@$(call stamp,$@,$(WALKER_FINAL_INPUTS))
 
 # Walker synthesis
 $(WALKER_RESULTS)/1_synth.odb: $(WALKER_STAMPS)/synth.sha
@@ -56,16 +80,75 @@ $(WALKER_RESULTS)/3_3_place_gp.odb: $(WALKER_STAMPS)/global_place.sha | $(WALKER
 	$(call orfs,twe_walker,do-3_3_place_gp)
 
 # Walker resizing, detailed placement and setup repair
-$(WALKER_RESULTS)/3_place.odb: $(WALKER_STAMPS)/place.sha | $(WALKER_RESULTS)/3_3_place_gp.odb
+$(WALKER_RESULTS)/3_5_place_dp.odb: $(WALKER_STAMPS)/place.sha | $(WALKER_RESULTS)/3_3_place_gp.odb
 	@echo "twe_walker: detailed placement"
 	$(call orfs,twe_walker,do-3_4_place_resized)
 	$(call orfs,twe_walker,do-3_5_place_dp)
-	$(call orfs,twe_walker,do-3_place)
+
+# Walker scan chains
+# The stitched database is also the placed design that the clock tree step reads.
+$(WALKER_RESULTS)/3_6_scan.odb: $(WALKER_STAMPS)/scan.sha | $(WALKER_RESULTS)/3_5_place_dp.odb
+	@echo "twe_walker: scan chains"
+	$(call orfs,twe_walker,run RUN_SCRIPT=$(CURDIR)/flow/twe_walker/scan.tcl RUN_LOG_NAME_STEM=3_6_scan \
+	  SCAN_CHAIN_FILE=$(WALKER_SCAN_CHAINS))
+	cp $@ $(WALKER_RESULTS)/3_place.odb
 	$(call orfs,twe_walker,do-3_place.sdc)
+$(WALKER_RESULTS)/3_place.odb: $(WALKER_RESULTS)/3_6_scan.odb
+
+# Walker clock tree, hold and setup repair
+$(WALKER_RESULTS)/4_cts.odb: $(WALKER_STAMPS)/cts.sha | $(WALKER_RESULTS)/3_6_scan.odb
+	@echo "twe_walker: clock tree"
+	$(call orfs,twe_walker,do-cts)
+
+# Walker global route, repair and antennas
+$(WALKER_RESULTS)/5_1_grt.odb: $(WALKER_STAMPS)/grt.sha | $(WALKER_RESULTS)/4_cts.odb
+	@echo "twe_walker: global route"
+	$(call orfs,twe_walker,do-5_1_grt)
+
+# Walker detailed route and filler cells
+$(WALKER_RESULTS)/5_route.odb: $(WALKER_STAMPS)/route.sha | $(WALKER_RESULTS)/5_1_grt.odb
+	@echo "twe_walker: detailed route"
+	$(call orfs,twe_walker,do-5_2_route)
+	$(call orfs,twe_walker,do-5_3_fillcell)
+	$(call orfs,twe_walker,do-5_route)
+	$(call orfs,twe_walker,do-5_route.sdc)
+
+# Walker final database, netlist, parasitics and GDS
+$(WALKER_RESULTS)/6_final.gds: $(WALKER_STAMPS)/final.sha | $(WALKER_RESULTS)/5_route.odb
+	@echo "twe_walker: final database and GDS"
+	$(call orfs,twe_walker,do-finish)
+	$(call orfs,twe_walker,do-gds)
+
+# Walker views for the top
+# Each corner is written in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output. The SDC loses its
+# port drivers, which would otherwise add the clock driver's delay to every arc.
+WALKER_VIEWS = $(WALKER)/views
+WALKER_ABSTRACT = $(WALKER)/abstract
+WALKER_ABSTRACT_RESULTS = $(WALKER_ABSTRACT)/results/asap7/twe_walker/base
+walker_abstract = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/twe_walker/config.mk WORK_HOME=$(WALKER_ABSTRACT) \
+  NUM_CORES=$(FLOW_THREADS) CORNERS=$(1) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  do-generate_abstract
+
+walker-views: $(WALKER_VIEWS)/twe_walker.lef
+$(WALKER_VIEWS)/twe_walker.lef: $(WALKER_RESULTS)/6_final.gds
+	@echo "twe_walker: views for the top"
+	rm -rf $(WALKER_ABSTRACT) $(WALKER_VIEWS)
+	mkdir -p $(WALKER_ABSTRACT_RESULTS) $(WALKER_VIEWS)
+	cp $(WALKER_RESULTS)/6_final.odb $(WALKER_RESULTS)/6_final.spef $(WALKER_ABSTRACT_RESULTS)/
+	grep -v "^set_driving_cell" $(WALKER_RESULTS)/6_final.sdc > $(WALKER_ABSTRACT_RESULTS)/6_final.sdc
+	$(call walker_abstract,slow)
+	$(call walker_abstract,fast)
+	$(call walker_abstract,typical)
+	cp $(addprefix $(WALKER_ABSTRACT_RESULTS)/twe_walker_,slow.lib fast.lib typical.lib) $(WALKER_VIEWS)/
+	cp $(WALKER_RESULTS)/6_final.gds $(WALKER_VIEWS)/twe_walker.gds
+	cp $(WALKER_ABSTRACT_RESULTS)/twe_walker.lef $(WALKER_VIEWS)/twe_walker.lef
+	@ls -l $(WALKER_VIEWS)
 
 # Print the summary of each stage from its log
 walker-report:
-	@for step in 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
+	@for step in 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_scan 4_1_cts 5_1_grt; do \
 	  echo "$$step"; grep -h "^STAGE\|^Elapsed" $(WALKER_LOGS)/$$step.log; done
 
 # Walker checks
@@ -79,9 +162,10 @@ ci-walker: $(WALKER_RESULTS)/3_3_place_gp.odb
 	CHECK_ODB=$< $(WALKER_CHECK)
 
 check-floorplan: $(WALKER_RESULTS)/3_place.odb
-	CHECK_ODB=$< $(WALKER_CHECK)
+	CHECK_ODB=$< CHECK_SCAN_CHAINS=4 $(WALKER_CHECK)
 
 # Spoil a copy of a placed walker and require the check to refuse it: $(call refuse_spoiled,DATABASE)
+# With CHECK_SCAN_CHAINS set, one chain is broken too.
 refuse_spoiled = mkdir -p $(WALKER)/negative && \
   CHECK_ODB=$(1) SPOILED_ODB=$(WALKER)/negative/spoiled.odb $(OPENROAD) flow/common/spoil_floorplan.tcl && \
   if CHECK_ODB=$(WALKER)/negative/spoiled.odb $(WALKER_CHECK) > $(WALKER)/negative/check.log 2>&1; then \
@@ -89,8 +173,10 @@ refuse_spoiled = mkdir -p $(WALKER)/negative && \
   grep "FAIL" $(WALKER)/negative/check.log && \
   grep -q "FAIL  .*orientation R90" $(WALKER)/negative/check.log && \
   grep -q "FAIL  clock pin" $(WALKER)/negative/check.log && \
+  { [ -z "$$CHECK_SCAN_CHAINS" ] || grep -q "FAIL  scan chain" $(WALKER)/negative/check.log; } && \
   echo "check-floorplan-negative: the check refused the spoiled floorplan as it should"
 
+check-floorplan-negative: export CHECK_SCAN_CHAINS = 4
 check-floorplan-negative: $(WALKER_RESULTS)/3_place.odb
 	@$(call refuse_spoiled,$<)
 

@@ -171,6 +171,104 @@ report [expr {[llength $too_high] == 0}] "signal pins above [$max_layer getName]
 report [expr {$lowest_pin eq "clk" && $clock_y - [$die yMin] <= [$die dy] / 10}] \
   "clock pin at the south end of the west edge (lowest pin $lowest_pin)"
 
+# Scan chains, once stitched
+# Each chain is traced from its scan input through buffers, flops and lockup
+# latches to its scan output. Every scan flop must lie on exactly one chain,
+# the chains must be balanced, and none may end on a synchronizer's first stage.
+proc scan_successor {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          return [list flop $inst]
+        }
+        if {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+          return [list latch $inst]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set outputs {}
+        set inputs 0
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend outputs [$other getNet]
+          } elseif {[$other isInputSignal]} {
+            incr inputs
+          }
+        }
+        if {$inputs == 1 && [llength $outputs] == 1} {
+          lappend next [lindex $outputs 0]
+        }
+      }
+    }
+    set front $next
+  }
+  return {}
+}
+if {[info exists ::env(CHECK_SCAN_CHAINS)]} {
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
+      incr scan_flops
+    }
+  }
+  set on_chains [dict create]
+  set lengths {}
+  for {set chain 0} {$chain < $::env(CHECK_SCAN_CHAINS)} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set end ""
+    set last ""
+    while {$length <= $scan_flops} {
+      set step [scan_successor $net]
+      if {[llength $step] == 0} {
+        set end "a break after $length flops"
+        break
+      }
+      lassign $step kind object
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {[dict exists $on_chains [$object getName]]} {
+        set end "[$object getName] a second time"
+        break
+      }
+      dict set on_chains [$object getName] $chain
+      set output [expr {$kind eq "flop" ? "QN" : "Q"}]
+      set net [[$object findITerm $output] getNet]
+      if {$kind eq "flop"} {
+        incr length
+        set last [$object getName]
+      }
+      if {$net eq "NULL"} {
+        set end "a floating $output after $length flops"
+        break
+      }
+    }
+    report [expr {$end eq "scan_out\[$chain\]"}] "scan chain $chain: $length flops from scan_in\[$chain\] to $end"
+    report [expr {![string match *sync_stage1* $last]}] "scan chain $chain ends on $last"
+    lappend lengths $length
+  }
+  set stitched [tcl::mathop::+ {*}$lengths]
+  report [expr {$stitched == $scan_flops}] "scan flops on the chains: $stitched of $scan_flops"
+  report [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+    "scan chain lengths $lengths (balanced within one flop)"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: FAIL ($failures)"
   exit 1

@@ -24,4 +24,18 @@ odb::dbBox_destroy $box
 odb::dbBox_create $clock_pin $layer [$die xMin] [expr {$top - $height}] [expr {[$die xMin] + [ord::microns_to_dbu 0.2]}] $top
 puts "spoil: clk moved to the north end of the west edge"
 
+# Loop one flop of a stitched chain back onto itself
+if {[info exists ::env(CHECK_SCAN_CHAINS)]} {
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq [[$inst findITerm QN] getNet]} {
+      continue
+    }
+    $si disconnect
+    $si connect [[$inst findITerm QN] getNet]
+    puts "spoil: [$inst getName] taken off its scan chain"
+    break
+  }
+}
+
 write_db $::env(SPOILED_ODB)

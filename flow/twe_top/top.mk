@@ -22,13 +22,14 @@ top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # session, from an SDC without port drivers so that the clock's driving cell
 # stays out of every arc. Point TOP_WALKER_VIEWS at other views to use them.
 TOP_WALKER_PLACED ?= $(TOP_ROOT)/build/flow/twe_walker/results/asap7/twe_walker/base/3_place.odb
+TOP_WALKER_STAGE = $(basename $(notdir $(TOP_WALKER_PLACED)))
 TOP_WALKER_VIEWS ?= $(TOP_WORK)/walker
 TOP_ABSTRACT_WORK = $(TOP_WORK)/walker_abstract
 TOP_ABSTRACT_RESULTS = $(TOP_ABSTRACT_WORK)/results/asap7/twe_walker/base
 # Sign-off also times the typical corner, which the walker's flow leaves out.
 top_abstract = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_walker/config.mk WORK_HOME=$(TOP_ABSTRACT_WORK) \
-  NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=3_place CORNERS=$(1) \
+  NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=$(TOP_WALKER_STAGE) CORNERS=$(1) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 
 # Inputs of each stage
@@ -44,16 +45,37 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) \
   $(addprefix $(TOP_ROOT)/flow/twe_top/,stages.tcl release.tcl) \
   $(TOP_ROOT)/flow/common/stage_report.tcl
 
+# Walker views from the clock tree on
+# Before the tree the top's clocks are ideal, so placement times the walker
+# from a view without its tree. Later stages need the walker's insertion in
+# its arcs. Both views must share one LEF, which the scan stage checks.
+TOP_BACKEND_VIEWS ?= $(TOP_WALKER_VIEWS)
+top_backend = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_top/config.mk WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_CORES) TOP_WALKER_VIEWS=$(TOP_BACKEND_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(1)
+TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) $(TOP_BACKEND_VIEWS)/twe_walker.lef \
+  $(TOP_BACKEND_VIEWS)/twe_walker_slow.lib $(TOP_BACKEND_VIEWS)/twe_walker_fast.lib
+TOP_SCAN_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/scan.tcl \
+  $(addprefix $(TOP_ROOT)/flow/common/,scan_stitch.tcl stage_end.tcl stage_report.tcl)
+TOP_CTS_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/constraints/twe_top.sdc \
+  $(addprefix $(TOP_ROOT)/flow/twe_top/,cts_pre.tcl cts_post.tcl) $(TOP_ROOT)/flow/common/clock_report.tcl
+TOP_GRT_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/common/grt_post.tcl
+TOP_ROUTE_INPUTS = $(TOP_BACKEND_SETTINGS)
+TOP_FINAL_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/final_pre.tcl
+TOP_SCAN_CHAINS = $(TOP_RESULTS)/scan_chains.tsv
+
 .PHONY: top-walker-views top-synth-blackbox top-synth top-floorplan top-place top-picture top-clean
+.PHONY: top-scan top-cts top-grt top-route top-final top-report
 
 # Walker abstract
 top-walker-views: $(TOP_WALKER_VIEWS)/twe_walker.lef
 
 $(TOP_WALKER_VIEWS)/twe_walker.lef: $(TOP_WALKER_PLACED)
 	@echo "top: walker views from $(TOP_WALKER_PLACED)"
+	rm -rf $(TOP_ABSTRACT_WORK)
 	mkdir -p $(TOP_ABSTRACT_RESULTS) $(TOP_WALKER_VIEWS)
-	cp $(TOP_WALKER_PLACED) $(TOP_ABSTRACT_RESULTS)/3_place.odb
-	grep -v set_driving_cell $(basename $(TOP_WALKER_PLACED)).sdc > $(TOP_ABSTRACT_RESULTS)/3_place.sdc
+	cp $(TOP_WALKER_PLACED) $(TOP_ABSTRACT_RESULTS)/$(TOP_WALKER_STAGE).odb
+	grep -v set_driving_cell $(basename $(TOP_WALKER_PLACED)).sdc > $(TOP_ABSTRACT_RESULTS)/$(TOP_WALKER_STAGE).sdc
 	$(call top_abstract,slow)
 	$(call top_abstract,fast)
 	$(call top_abstract,typical)
@@ -101,6 +123,73 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP
 	$(call top_orfs,do-place,$(FLOW_DONT_USE))
 	@echo "top: timing repair on the legal placement"
 	$(call top_orfs,do-3_6_place_repair_timing,$(FLOW_DONT_USE))
+
+# Scan chains
+# The stitched database becomes the placed design that the clock tree reads.
+top-scan: $(TOP_RESULTS)/3_7_scan.odb
+
+$(TOP_STAMPS)/scan: FORCE
+	@$(call stamp,$@,$(TOP_SCAN_INPUTS))
+
+$(TOP_RESULTS)/3_7_scan.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_STAMPS)/scan
+	@echo "top: walker views for the back end from $(TOP_BACKEND_VIEWS)"
+	cmp $(TOP_WALKER_VIEWS)/twe_walker.lef $(TOP_BACKEND_VIEWS)/twe_walker.lef
+	@echo "top: scan chains"
+	$(call top_backend,run RUN_SCRIPT=$(TOP_ROOT)/flow/twe_top/scan.tcl RUN_LOG_NAME_STEM=3_7_scan \
+	  SCAN_CHAIN_FILE=$(TOP_SCAN_CHAINS))
+	cp $@ $(TOP_RESULTS)/3_place.odb
+	$(call top_backend,do-3_place.sdc)
+
+# Clock trunk, register tree, hold and setup repair
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_STAMPS)/cts: FORCE
+	@$(call stamp,$@,$(TOP_CTS_INPUTS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_7_scan.odb $(TOP_STAMPS)/cts
+	@echo "top: clock tree"
+	$(call top_backend,do-cts)
+
+# Global route, repair and antennas
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_STAMPS)/grt: FORCE
+	@$(call stamp,$@,$(TOP_GRT_INPUTS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt
+	@echo "top: global route"
+	$(call top_backend,do-5_1_grt)
+
+# Detailed route and filler cells
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_STAMPS)/route: FORCE
+	@$(call stamp,$@,$(TOP_ROUTE_INPUTS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
+	@echo "top: detailed route"
+	$(call top_backend,do-5_2_route)
+	$(call top_backend,do-5_3_fillcell)
+	$(call top_backend,do-5_route)
+	$(call top_backend,do-5_route.sdc)
+
+# Final database, DEF, netlist, parasitics and GDS
+# The walker's GDS is merged once its final views hold one. Until then the
+# walkers stay abstract in the GDS.
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_STAMPS)/final: FORCE
+	@$(call stamp,$@,$(TOP_FINAL_INPUTS) $(wildcard $(TOP_BACKEND_VIEWS)/twe_walker.gds))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
+	@echo "top: final database and GDS"
+	$(call top_backend,do-finish)
+	$(call top_backend,do-gds)
+
+# Print the summary of each stage from its log
+top-report:
+	@for step in 3_7_scan 4_1_cts 5_1_grt; do \
+	  echo "$$step"; grep -h "^STAGE\|^CLOCK\|^Elapsed\|FLW-098[345]" $(TOP_WORK)/logs/asap7/twe_top/base/$$step.log; done
 
 # Picture of the placed top
 top-picture: $(TOP_ROOT)/runs/twe_top_placed.png

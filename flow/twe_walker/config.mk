@@ -36,3 +36,5 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/twe_walker/place.tcl
 
 # Routing
 export MAX_ROUTING_LAYER = M6
+
+include $(PROJECT_DIR)/flow/twe_walker/backend.mk
