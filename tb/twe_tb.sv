@@ -646,6 +646,17 @@ module twe_tb;
     end
   endtask
 
+  // Hold a steady-state rate to one step per cycle
+  // Every walker of the timed cases takes the same steps per document, and no
+  // bubble is allowed in steady state, so the rate may not exceed those steps.
+  task automatic check_rate(input string figure, input real value, input int steps);
+    if (value > real'(steps)) begin
+      fail($sformatf("%s %.2f, expected at most %0d, the steps per document in every walker", figure, value, steps));
+    end else begin
+      note($sformatf("%s %.2f within %0d cycles per document", figure, value, steps));
+    end
+  endtask
+
   // Give the documents new tags in pairs that differ in one bit, a different bit
   // for each pair in turn. A stuck bit of the score table address then merges
   // the two documents of a pair while both wait in the table.
@@ -797,6 +808,7 @@ module twe_tb;
     // Time whole document pairs, because the two parity groups finish an even
     // and an odd document together
     report_rate("cycles_per_document", 31, 95, value);
+    check_rate("cycles_per_document", value, 256);
   endtask
 
   task automatic run_virus();
@@ -823,6 +835,7 @@ module twe_tb;
     start_stream();
     wait_traffic("virus");
     report_rate("virus_cycles_per_document", 15, documents - 1, value);
+    check_rate("virus_cycles_per_document", value, 268);
     if (last_beat_cycle <= score_cycles[documents - 1]) begin
       fail($sformatf("stream ran dry at cycle %0d, before score %0d at cycle %0d", last_beat_cycle, documents - 1,
                      score_cycles[documents - 1]));
@@ -1376,6 +1389,7 @@ module twe_tb;
       "bank0": begin
         run_case("bank0", 1);
         report_rate("bank0_cycles_per_document", 15, 63, value);
+        check_rate("bank0_cycles_per_document", value, 256);
       end
       "binary64": run_binary64();
       "stream": run_stream();
