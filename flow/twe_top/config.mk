@@ -48,38 +48,5 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/stage_report.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/twe_top/stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/twe_top/release.tcl
 
-# Scan
-export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
-
-# Clock tree
-# The tree builder clocks the top's registers alone, and cts_post.tcl then
-# builds the trunk and the walker branches and balances them.
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/twe_top/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/twe_top/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
-export MACRO_CLOCK_PIN = clk
-export TRUNK_BUFFER = BUFx12_ASAP7_75t_SL
-export TRUNK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
-export TRUNK_STAGES = 3
-export TRUNK_EAST_STAGES = 3
-export TRUNK_PIN_GAP = 3.0
-export TRUNK_TOLERANCE = 6.0
-
 # Routing
 export MAX_ROUTING_LAYER = M7
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_post.tcl
-
-# Fill without decaps, which can break spacing to routed wires
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-
-# Final report and GDS
-# M8 and M9 have no resistance in the platform, which stops the drop
-# analysis of the final report (PSM-0021).
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/twe_top/final_pre.tcl
-ifneq ($(wildcard $(TOP_WALKER_VIEWS)/twe_walker.gds),)
-export ADDITIONAL_GDS += $(TOP_WALKER_VIEWS)/twe_walker.gds
-else
-export GDS_ALLOW_EMPTY = fakeram.*|twe_walker
-endif

@@ -21,6 +21,7 @@ top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The walker abstract is written from its placed database, one corner per
 # session, from an SDC without port drivers so that the clock's driving cell
 # stays out of every arc. Point TOP_WALKER_VIEWS at other views to use them.
+# Its LEF is that of the back-end views, so that every stage sees one master.
 TOP_WALKER_PLACED ?= $(TOP_ROOT)/build/flow/twe_walker/results/asap7/twe_walker/base/3_place.odb
 TOP_WALKER_STAGE = $(basename $(notdir $(TOP_WALKER_PLACED)))
 TOP_WALKER_VIEWS ?= $(TOP_WORK)/walker
@@ -49,11 +50,12 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) \
 # Before the tree the top's clocks are ideal, so placement times the walker
 # from a view without its tree. Later stages need the walker's insertion in
 # its arcs. Both views must share one LEF, which the scan stage checks.
-TOP_BACKEND_VIEWS ?= $(TOP_WALKER_VIEWS)
+TOP_WALKER_FINAL = $(TOP_ROOT)/build/flow/twe_walker/views
+TOP_BACKEND_VIEWS ?= $(if $(wildcard $(TOP_WALKER_FINAL)/twe_walker.lef),$(TOP_WALKER_FINAL),$(TOP_WALKER_VIEWS))
 top_backend = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_top/config.mk WORK_HOME=$(TOP_WORK) \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/twe_top/backend.mk WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_CORES) TOP_WALKER_VIEWS=$(TOP_BACKEND_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(1)
-TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) $(TOP_BACKEND_VIEWS)/twe_walker.lef \
+TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) $(TOP_ROOT)/flow/twe_top/backend.mk $(TOP_BACKEND_VIEWS)/twe_walker.lef \
   $(TOP_BACKEND_VIEWS)/twe_walker_slow.lib $(TOP_BACKEND_VIEWS)/twe_walker_fast.lib
 TOP_SCAN_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/scan.tcl \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_stitch.tcl stage_end.tcl stage_report.tcl)
@@ -70,7 +72,7 @@ TOP_SCAN_CHAINS = $(TOP_RESULTS)/scan_chains.tsv
 # Walker abstract
 top-walker-views: $(TOP_WALKER_VIEWS)/twe_walker.lef
 
-$(TOP_WALKER_VIEWS)/twe_walker.lef: $(TOP_WALKER_PLACED)
+$(TOP_WALKER_VIEWS)/twe_walker.lef: $(TOP_WALKER_PLACED) $(wildcard $(TOP_WALKER_FINAL)/twe_walker.lef)
 	@echo "top: walker views from $(TOP_WALKER_PLACED)"
 	rm -rf $(TOP_ABSTRACT_WORK)
 	mkdir -p $(TOP_ABSTRACT_RESULTS) $(TOP_WALKER_VIEWS)
@@ -80,7 +82,8 @@ $(TOP_WALKER_VIEWS)/twe_walker.lef: $(TOP_WALKER_PLACED)
 	$(call top_abstract,fast)
 	$(call top_abstract,typical)
 	cp $(addprefix $(TOP_ABSTRACT_RESULTS)/twe_walker_,slow.lib fast.lib typical.lib) $(TOP_WALKER_VIEWS)/
-	cp $(TOP_ABSTRACT_RESULTS)/twe_walker.lef $(TOP_WALKER_VIEWS)/twe_walker.lef
+	cp $(if $(filter $(TOP_WALKER_VIEWS),$(TOP_BACKEND_VIEWS)),$(TOP_ABSTRACT_RESULTS),$(TOP_BACKEND_VIEWS))/twe_walker.lef \
+	  $(TOP_WALKER_VIEWS)/twe_walker.lef
 
 # Synthesis
 # The netlist needs only the RTL, so CI can check the constraints on it
