@@ -192,3 +192,8 @@ runs/twe_walker_placed.png: $(WALKER_RESULTS)/3_place.odb flow/common/picture.tc
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Every level to GDS, the sign-off command at each, and the project's scripts
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

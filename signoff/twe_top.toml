@@ -1,4 +1,4 @@
-include = "signoff/twe_top.limits.toml"
+include = ["signoff/twe_top.limits.toml", "signoff/twe_top.bumps.toml"]
 design = "designs/twe_top.json"
 patience = 3
 
@@ -10,6 +10,21 @@ walker_views = "build/flow/twe_walker/views"
 synth = "build/flow_top/results/asap7/twe_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/twe_top/base/6_final.odb"
 gds = "build/flow_top/results/asap7/twe_top/base/6_final.gds"
+
+# Scan chains
+# The RTL ties the top's four scan outputs low and passes the walkers' chains
+# through. The flow stitches the top's chains by location after placement,
+# with a DLLx1 lockup latch where a chain passes between clk and cfg_clk.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each chain across a clock change, and are transparent only while shifting"
 
 [[mode]]
 name = "func"

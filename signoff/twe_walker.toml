@@ -30,6 +30,15 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan chains
+# The RTL ties the scan outputs low, and the flow stitches the chains by
+# location after placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/twe_walker.sdc"]
