@@ -161,7 +161,18 @@ module twe_loader (
     end
   end
 
+  // Hold the checks until a reset has acted
+  // Gate-level runs start every register at random, so the engine may look
+  // out of reset for the first cycles.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the shared load bus
-  assert property (@(posedge clk) disable iff (!rst_n) !(fw_valid && (low_due || high_due)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(fw_valid && (low_due || high_due)));
 
 endmodule

@@ -326,8 +326,19 @@ module twe_score (
     end
   end
 
+  // Hold the checks until a reset has acted
+  // Gate-level runs start every register at random, so the engine may look
+  // out of reset for the first cycles.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the tag and slot rules
-  assert property (@(posedge clk) disable iff (!rst_n) !(commit_valid && tag_busy[commit_tag]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && resident[alloc_slot]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(commit_valid && tag_busy[commit_tag]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(alloc_valid && resident[alloc_slot]));
 
 endmodule

@@ -68,10 +68,21 @@ module twe_top_ps_queue (
   assign head_slot = slots[read_index];
   assign head_value = values[read_index];
 
+  // Hold the checks until a reset has acted
+  // Gate-level runs start every register at random, so the engine may look
+  // out of reset for the first cycles.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the queue bounds
   // A walker holds at most one unsent sum for each of the 16 slots, and a
   // slot is refilled only after its sums have left this queue.
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && (count == 5'd16)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && (count == 5'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && (count == 5'd16)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && (count == 5'd0)));
 
 endmodule
