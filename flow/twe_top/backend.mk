@@ -11,6 +11,11 @@ export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/twe_top/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/twe_top/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Keep the tree's buffers off the walkers. Without it, the leaf of the vertical
+# channel's registers stood over walker 0, where it could not be legalized
+# (DPL-0036). The arguments replace the flow's own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 40 \
+  -buf_list $(CTS_BUF_LIST) -obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export MACRO_CLOCK_PIN = clk

@@ -84,6 +84,11 @@ lassign [pin_xy [lindex $tree_loads 0]] tree_x tree_y
 set register_head [drive_loads $tree_loads $trunk_buffer $tree_x $tree_y]
 set register_head [drive_loads [list [$register_head findITerm A]] $trunk_buffer $root_x $root_y]
 
+# Put the walker clock pins back on the clock port's net
+foreach iterm [concat $west_pins $east_pins] {
+  $iterm connect $clock_net
+}
+
 # Drive the west walkers from the root
 set west_head [drive_loads $west_pins $trunk_buffer $root_x $root_y]
 

@@ -60,7 +60,7 @@ TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) $(TOP_ROOT)/flow/twe_top/backend.mk $(TOP
 TOP_SCAN_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/scan.tcl \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_stitch.tcl stage_end.tcl stage_report.tcl)
 TOP_CTS_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/constraints/twe_top.sdc \
-  $(addprefix $(TOP_ROOT)/flow/twe_top/,cts_pre.tcl cts_post.tcl) $(TOP_ROOT)/flow/common/clock_report.tcl
+  $(addprefix $(TOP_ROOT)/flow/twe_top/,cts.tcl cts_pre.tcl cts_post.tcl) $(TOP_ROOT)/flow/common/clock_report.tcl
 TOP_GRT_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/common/grt_post.tcl
 TOP_ROUTE_INPUTS = $(TOP_BACKEND_SETTINGS)
 TOP_FINAL_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/final_pre.tcl
@@ -151,7 +151,8 @@ $(TOP_STAMPS)/cts: FORCE
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_7_scan.odb $(TOP_STAMPS)/cts
 	@echo "top: clock tree"
-	$(call top_backend,do-cts)
+	$(call top_backend,run RUN_SCRIPT=$(TOP_ROOT)/flow/twe_top/cts.tcl RUN_LOG_NAME_STEM=4_1_cts)
+	cp $(TOP_RESULTS)/4_1_cts.odb $@
 
 # Global route, repair and antennas
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
