@@ -13,7 +13,7 @@ scripts_newest = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_
 SCRIPTS_WALKER_ODB ?= $(call scripts_newest,$(SCRIPTS_WALKER_RESULTS))
 SCRIPTS_TOP_ODB ?= $(call scripts_newest,$(SCRIPTS_TOP_RESULTS))
 
-.PHONY: scripts xcheck xcheck-negative power-views power-views-negative slvt-share slvt-share-negative \
+.PHONY: ir-maps ir-maps-negative scripts xcheck xcheck-negative power-views power-views-negative slvt-share slvt-share-negative \
   flat-views clock-tree clock-tree-negative flat-timing flat-timing-negative power-compare \
   power-compare-negative scan-shift scan-shift-negative
 
@@ -206,3 +206,20 @@ scan-shift-negative:
 	@grep "FAIL" $(SCAN_NEGATIVE)/check.log
 	@grep -q "breaks after\|chains not stitched" $(SCAN_NEGATIVE)/check.log
 	@echo "scan-shift-negative: the check refused the cut chain"
+
+# Drop maps of each level from its last sign-off run
+IR_MAPS = $(SCRIPTS_BUILD)/ir_maps
+ir-maps:
+	@mkdir -p $(IR_MAPS)
+	@for level in twe_walker twe_top; do \
+	  scripts/ir_map.py build/signoff/$$level/ir/VDD.voltage.csv $(IR_MAPS)/$${level}_VDD.png || exit 1; \
+	  scripts/ir_map.py build/signoff/$$level/ir/VSS.voltage.csv $(IR_MAPS)/$${level}_VSS.png --ground || exit 1; \
+	done
+
+# A table without voltages must fail
+ir-maps-negative:
+	@mkdir -p $(IR_MAPS)/negative
+	@printf 'Instance,Terminal,Layer,X location,Y location\nu_a,VDD,M1,1.0,1.0\n' > $(IR_MAPS)/negative/VDD.voltage.csv
+	@if scripts/ir_map.py $(IR_MAPS)/negative/VDD.voltage.csv $(IR_MAPS)/negative/VDD.png; then \
+	  echo "ir-maps-negative: the map was drawn without voltages"; exit 1; fi
+	@echo "ir-maps-negative: the table without voltages was refused"

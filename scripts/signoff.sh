@@ -31,7 +31,8 @@ verdict() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
 }
 
-# Build every level to GDS
+# Build every level to GDS, and the SRAM views that power reads
+step power-views make power-views
 step walker-build make walker-views FLOW_THREADS=$threads
 step top-build make top-final TOP_CORES=$threads
 
