@@ -14,13 +14,35 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `walker_synth_1`_              synthesis      n/a      n/a      n/a      n/a      n/a   4,139.6
 `walker_place_1`_              placement      0.8      0.0      1.1      n/a      n/a   4,792.5
 `walker_place_2`_              placement      1.3      0.0      1.1      0        n/a   4,616.9
+`walker_route_1`_              GDS, sign-off  20.2     0.0      2.3      0        0     5,342.3
+`top_place_3`_, run 9          placement      52.9     0.0      1.4      n/a      n/a   3,168.9
+`top_cts_1`_                   clock tree     -350.9   -20,446  -316.7   n/a      n/a   3,322.5
 ============================== ============== ======== ======== ======== ======== ===== ===========
+
+The walker's routed figures are sign-off's, in its worst mode and corner.
+The top's clock step stopped in hold repair, and its figures are those of the
+flow's report before the repair.
 
 `walker_outline`_ derives the walker's outline, macro rows, pins, grid and
 port budgets. `walker_threads`_ records the choice of ``THREADS``.
+`walker_cts_1`_ and `walker_scan_1`_ record the walker's clock tree trials and
+scan chains, `top_floorplan`_ the top's outline, and `bench_mutants`_ the
+bench's coverage and mutants. ``signoff.csv`` holds the figures of the last
+recorded sign-off run.
+
+``twe_walker_routed.png`` shows the routed walker, and
+``ir_twe_walker_VDD_first.png`` and ``ir_twe_walker_VSS_first.png`` its first
+drop maps from the virus run.
 
 .. _walker_synth_1: walker_synth_1.rst
 .. _walker_place_1: walker_place_1.rst
 .. _walker_place_2: walker_place_2.rst
 .. _walker_outline: walker_outline.rst
 .. _walker_threads: walker_threads.rst
+.. _walker_route_1: walker_route_1.rst
+.. _walker_cts_1: walker_cts_1.rst
+.. _walker_scan_1: walker_scan_1.rst
+.. _top_place_3: top_place_3.rst
+.. _top_cts_1: top_cts_1.rst
+.. _top_floorplan: top_floorplan.rst
+.. _bench_mutants: bench_mutants.rst

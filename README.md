@@ -13,9 +13,13 @@ its March memory test. The block has 43 SRAM macros.
 
 <img src="runs/twe_top_placed.png" width="520" alt="twe_top placed, with the band of the top's logic on the west edge and the four walkers">
 
-The design is not signed off. Both levels are placed on their designed
-floorplans. The clock trees, routing, GDS and the whole sign-off runs are
-open items, listed in `signoff/pending`.
+The design is not signed off. The walker is routed to GDS and has a whole
+sign-off run on record, which fails on four checks (slew on 19 scan enable
+pins, clock slew on two pins at TT, static drop, and the register pairing of
+the RTL comparison). The top is placed and scanned, and its clock step does
+not yet finish, so it has no routed database, GDS or whole sign-off run. Each
+miss is listed in `signoff/pending` with its figure, and `runs/README.rst`
+records the runs. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -24,6 +28,8 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Core clock, walker, setup WNS, routed | 1.0 GHz | +20.2 ps | `runs/walker_route_1.rst`, sign-off |
+| Hold, walker, routed | 0 ps | +2.3 ps | same run |
 | Core clock, walker, setup WNS after placement | 1.0 GHz | +1.3 ps (ideal clocks) | `runs/walker_place_2.rst` |
 | Core clock, top, setup WNS after placement | 1.0 GHz | +52.9 ps (ideal clocks) | `runs/top_place_3.rst`, run 9 |
 | Hold at FF after placement | 0 ps | +1.1 ps walker, +1.4 ps top (ideal clocks) | same runs |
@@ -36,12 +42,14 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 | Walker outline | 1.4:1 | 176.526 x 126.09 um, 1.400:1 | `runs/walker_outline.rst` |
 | Block outline | 1.6:1 | 424.224 x 265.14 um, 1.600:1 | `runs/top_floorplan.rst` |
 | Channels between partitions | 12 um | 11.988 um and 11.832 um | `runs/top_floorplan.rst` |
-| SLVT share | 25% | 0.3% walker, 0.0% top, after placement repair | placement runs |
-| Insertion delay | 595 ps | not built yet | |
-| Skew | 80 ps per partition, 100 ps block | not built yet | |
-| Static IR drop at 1.25 x virus power | 3% per rail | not run yet | |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants`, twe_top |
-| RTL coverage | 90% of lines and branches | 100% lines, 99.27% branches | `signoff run --only coverage`, twe_top |
+| SLVT share | 25% | 3.2% walker after routing (flow report); top 0.0% after placement | `runs/walker_route_1.rst`, placement runs |
+| Insertion delay | 595 ps | walker alone 190 to 256 ps from its pin; the top's trunk is not built | `runs/walker_route_1.rst`, `runs/top_cts_1.rst` |
+| Skew | 80 ps per partition, 100 ps block | 65.9 ps in the walker; block not measured | `runs/walker_route_1.rst` |
+| Static IR drop at virus power, walker share | 0.6% per rail | 0.703% VDD, 0.550% VSS (misses) | `runs/walker_route_1.rst`, sign-off |
+| Static IR drop at virus power, top share | 1.8% per rail | not run (no routed top) | |
+| Walker power, virus run at SS | (estimate) | 23.39 mW | sign-off power check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `runs/bench_mutants.rst`, twe_top |
+| RTL coverage | 90% of lines and branches | 100% lines, 99.52% branches | `runs/bench_mutants.rst`, twe_top |
 
 ## Using the repository
 
@@ -59,6 +67,8 @@ beside them.
 | `make walker-place`, `make top-place` | each level through placement |
 | `make ci-walker` | the walker through global placement with its constraint, supply and floorplan checks |
 | `make scripts` | the project's own checks beside the sign-off command |
+| `make ir-maps` | drop maps of each level from its last sign-off run |
+| `make signoff` | every level to GDS, the sign-off command at each level, then the project's scripts (hours; it stops at the top's clock step today) |
 
 The tools are those installed on the machine: Yosys with its slang front end,
 OpenROAD and its flow scripts with the ASAP7 platform, Verilator, Icarus
