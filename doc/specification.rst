@@ -504,6 +504,25 @@ walker must stay within 250 ps, and the trunk of the top within 345 ps to each
 walker clock pin. Both figures are to be measured after clock tree synthesis,
 over the registers of all levels.
 
+The flow builds the top's tree in this order:
+
+1. The tree builder clocks the registers of the top from the clock pin, with
+   the walker and SRAM clock pins taken off the net. Clock gates are clustered
+   like registers, at most 40 um across.
+2. One buffer at the corner drives both the register branch and the trunk up
+   the band. From the root, one buffer drives the west walkers and three
+   stages along the channel drive the east walkers.
+3. The registers in the vertical channel lie about 190 um east of the band.
+   They hang on a tap at the crossing of the channels, which the east branch
+   drives, so that the band's tree is not stretched over the channel.
+4. Delay buffers bring the west walker clock pins to the east ones. They then
+   bring the middle of the top's register span, and of the channel's, to the
+   middle of the walkers' register span. The walker's span is read from its
+   slow Liberty view (min_clock_tree_path and max_clock_tree_path).
+5. Registers more than 90 ps before the latest register of the top get a delay
+   buffer of their own.
+6. The SRAM clock pins go onto the nearest ungated leaf of the register tree.
+
 
 Power grid and IR drop
 ----------------------

@@ -17,11 +17,13 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `walker_route_1`_              GDS, sign-off  20.2     0.0      2.3      0        0     5,342.3
 `top_place_3`_, run 9          placement      52.9     0.0      1.4      n/a      n/a   3,168.9
 `top_cts_1`_                   clock tree     -350.9   -20,446  -316.7   n/a      n/a   3,322.5
+`top_cts_2`_                   clock tree     -61.0    -2,667   12.2     n/a      n/a   3,611.2
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The walker's routed figures are sign-off's, in its worst mode and corner.
-The top's clock step stopped in hold repair, and its figures are those of the
-flow's report before the repair.
+The first clock step of the top stopped in hold repair, and its figures are
+those of the flow's report before the repair. In the second, every failing
+endpoint is a scan enable pin, which sign-off holds at 0 in functional mode.
 
 `walker_outline`_ derives the walker's outline, macro rows, pins, grid and
 port budgets. `walker_threads`_ records the choice of ``THREADS``.
@@ -44,5 +46,6 @@ drop maps from the virus run.
 .. _walker_scan_1: walker_scan_1.rst
 .. _top_place_3: top_place_3.rst
 .. _top_cts_1: top_cts_1.rst
+.. _top_cts_2: top_cts_2.rst
 .. _top_floorplan: top_floorplan.rst
 .. _bench_mutants: bench_mutants.rst

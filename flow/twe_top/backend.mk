@@ -11,11 +11,12 @@ export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/twe_top/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/twe_top/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# Keep the tree's buffers off the walkers. Without it, the leaf of the vertical
-# channel's registers stood over walker 0, where it could not be legalized
-# (DPL-0036). The arguments replace the flow's own.
+# The tree builder takes the clock gates for macros and clustered them up to
+# 353 um apart, which made the gated branches 350 ps long and delayed every
+# other register to match. They are clustered like the registers instead.
+# The arguments replace the flow's own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 40 \
-  -buf_list $(CTS_BUF_LIST) -obstruction_aware
+  -macro_clustering_max_diameter 40 -macro_clustering_size 8 -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export MACRO_CLOCK_PIN = clk
@@ -25,6 +26,7 @@ export TRUNK_STAGES = 3
 export TRUNK_EAST_STAGES = 3
 export TRUNK_PIN_GAP = 3.0
 export TRUNK_TOLERANCE = 6.0
+export TRUNK_REGISTER_SPAN = 90.0
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_post.tcl

@@ -27,6 +27,25 @@ proc drive_loads {loads master x y} {
   return $buffer
 }
 
+# Take out a buffer that drive_loads placed: returns the buffer it drove
+proc remove_driver {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return [[lindex $loads 0] getInst]
+}
+
 # Find the centre of an instance pin in microns
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
@@ -34,19 +53,23 @@ proc pin_xy {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Read the walker's earliest register latency from its slow view
-set walker_latency ""
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {[file tail $lib] ne "twe_walker_slow.lib"} continue
-  set stream [open $lib]
-  set text [read $stream]
-  close $stream
-  regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> walker_latency
+# Read the span of the walker's register latency from its slow view
+proc walker_tree_path {kind} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file tail $lib] ne "twe_walker_slow.lib"} continue
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set pattern {pin\("clk"\).*?KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if {[regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+      return $value
+    }
+  }
+  utl::error FLW 982 "clock tree: no ${kind}_clock_tree_path for the walker clock pin in SLOW_LIB_FILES"
 }
-if {$walker_latency eq ""} {
-  utl::error FLW 982 "clock tree: no min_clock_tree_path for the walker clock pin in SLOW_LIB_FILES"
-}
-utl::info FLW 983 [format "clock tree: walker registers start %.1f ps after its clock pin" $walker_latency]
+set walker_early [walker_tree_path min]
+set walker_late [walker_tree_path max]
+utl::info FLW 983 [format "clock tree: walker registers %.1f to %.1f ps after its clock pin" $walker_early $walker_late]
 
 # Find the root and the walker clock pins
 # The root stands in the band at the west end of the horizontal channel,
@@ -75,14 +98,16 @@ set root_x [expr {$west_x - $::env(TRUNK_PIN_GAP)}]
 set root_y [expr {([tcl::mathfunc::min {*}$root_ys] + [tcl::mathfunc::max {*}$root_ys]) / 2}]
 set east_x [expr {$east_x - $::env(TRUNK_PIN_GAP)}]
 
-# Move the register tree off the clock port
-# Its root loads are driven from the end of the register branch, which starts
-# at the trunk root and ends beside the tree's own root.
+# Find the corner where the clock enters
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {max([ord::dbu_to_microns [[$block getCoreArea] xMin]], [ord::dbu_to_microns [$port_box xMin]])}]
+set port_y [expr {max([ord::dbu_to_microns [[$block getCoreArea] yMin]], [ord::dbu_to_microns [$port_box yMin]])}]
+
+# Give the register tree its own branch at the corner
+# The tree builder started the register tree at the clock pin, which stands
+# at the corner, so the branch leaves the trunk there.
 set clock_net [[$block findBTerm clk] getNet]
-set tree_loads [$clock_net getITerms]
-lassign [pin_xy [lindex $tree_loads 0]] tree_x tree_y
-set register_head [drive_loads $tree_loads $trunk_buffer $tree_x $tree_y]
-set register_head [drive_loads [list [$register_head findITerm A]] $trunk_buffer $root_x $root_y]
+set register_head [drive_loads [$clock_net getITerms] $trunk_buffer $port_x $port_y]
 
 # Put the walker clock pins back on the clock port's net
 foreach iterm [concat $west_pins $east_pins] {
@@ -100,23 +125,51 @@ for {set stage [expr {$east_stages - 1}]} {$stage > 0} {incr stage -1} {
   set east_head [drive_loads [list [$east_head findITerm A]] $trunk_buffer $x $root_y]
 }
 
-# Join the branches at the root buffer
-set loads [list [$register_head findITerm A] [$west_head findITerm A] [$east_head findITerm A]]
-set root [drive_loads $loads $trunk_buffer $root_x $root_y]
+# Join the walker branches at the root buffer
+set root [drive_loads [list [$west_head findITerm A] [$east_head findITerm A]] $trunk_buffer $root_x $root_y]
 
-# Run the trunk from the clock pin up the band
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {max([ord::dbu_to_microns [[$block getCoreArea] xMin]], [ord::dbu_to_microns [$port_box xMin]])}]
-set port_y [expr {max([ord::dbu_to_microns [[$block getCoreArea] yMin]], [ord::dbu_to_microns [$port_box yMin]])}]
+# Run the trunk from the corner up the band to the root
 set trunk_stages $::env(TRUNK_STAGES)
 set trunk_head $root
-for {set stage [expr {$trunk_stages - 1}]} {$stage >= 0} {incr stage -1} {
+for {set stage [expr {$trunk_stages - 1}]} {$stage > 0} {incr stage -1} {
   set x [expr {$port_x + ($root_x - $port_x) * $stage / $trunk_stages}]
   set y [expr {$port_y + ($root_y - $port_y) * $stage / $trunk_stages}]
   set trunk_head [drive_loads [list [$trunk_head findITerm A]] $trunk_buffer $x $y]
 }
+
+# One buffer at the corner drives the walker trunk and the register branch
+set port_buffer [drive_loads [list [$trunk_head findITerm A] [$register_head findITerm A]] $trunk_buffer $port_x $port_y]
 utl::info FLW 984 [format "clock tree: trunk of %d buffers from the clock pin to the root at (%.1f, %.1f) um" \
   $::trunk_count $root_x $root_y]
+
+# Drive the vertical channel's tap from the end of the east branch
+set channel_tap NULL
+if {$::channel_tap_name ne ""} {
+  set channel_tap [$block findInst $::channel_tap_name]
+  set old_nets [list [[[$channel_tap findITerm A] getNet] getName]]
+  [$channel_tap findITerm A] disconnect
+  [$channel_tap findITerm A] connect [[$east_head findITerm A] getNet]
+
+  # Remove the tree's buffers that are left without loads
+  set removed 0
+  while {[llength $old_nets] > 0} {
+    set next {}
+    foreach name $old_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} continue
+      set driver [[lindex [$net getITerms] 0] getInst]
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend next [[$input getNet] getName]
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set old_nets [lsort -unique $next]
+  }
+  utl::info FLW 991 "clock tree: channel tap on the east branch, $removed buffers left without loads removed"
+}
 
 # Time the clock network alone
 set_propagated_clock [all_clocks]
@@ -131,42 +184,160 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set register_pins {}
-foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-  set inst [$block findInst [get_full_name [$pin instance]]]
-  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-    lappend register_pins $pin
+
+# Span of the top's register latencies at the slow corner, in ps
+# The sinks are those that sign-off counts: the walkers' own registers,
+# clock gates and dividers are left out. Registers on the channel tap and
+# the others are spanned apart.
+proc register_span {channel} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set on_tap [expr {$iterm ne "NULL" && [lsearch -exact $::channel_sink_names [$iterm getName]] >= 0}]
+      if {$on_tap == $channel && [dict exists $corners slow]} {
+        lappend times [expr {1e12 * [dict get $corners slow]}]
+      }
+    }
   }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  source /opt/signoff/sdc.tcl
 }
 set west_sta [lmap iterm $west_pins {get_pins [[$iterm getInst] getName]/$macro_clock_pin}]
 set east_sta [lmap iterm $east_pins {get_pins [[$iterm getInst] getName]/$macro_clock_pin}]
 
-# Balance the branches one delay buffer at a time
-# The west walkers are matched to the east walkers, and the register branch
-# to the walkers' registers, which start the walker's own latency after
-# their clock pins.
+# Balance the walker branches
+# A delay buffer goes in front of the nearer walkers until their clock pins
+# reach those of the farther walkers. The loop stops at the first buffer that
+# passes them, which leaves less than one buffer's delay between the two.
 set tolerance $::env(TRUNK_TOLERANCE)
-for {set round 0} {$round < 40} {incr round} {
+set rounds 0
+for {set round 0} {$round < 20} {incr round} {
   set west [mean_arrival $west_sta]
   set east [mean_arrival $east_sta]
-  set registers [mean_arrival $register_pins]
-  set target [expr {($west + $east) / 2 + $walker_latency}]
-  if {$west < $east - $tolerance} {
-    set west_head [drive_loads [list [$west_head findITerm A]] $delay_buffer $root_x $root_y]
-  } elseif {$east < $west - $tolerance} {
-    set east_head [drive_loads [list [$east_head findITerm A]] $delay_buffer $root_x $root_y]
-  } elseif {$registers < $target - $tolerance} {
-    set register_head [drive_loads [list [$register_head findITerm A]] $delay_buffer $root_x $root_y]
-  } elseif {$registers > $target + $tolerance} {
-    set west_head [drive_loads [list [$west_head findITerm A]] $delay_buffer $root_x $root_y]
-    set east_head [drive_loads [list [$east_head findITerm A]] $delay_buffer $root_x $root_y]
-  } else {
+  if {abs($west - $east) <= $tolerance} {
     break
   }
+  if {$round > 0 && ($west - $east) * $last_gap < 0} {
+    if {abs($west - $east) > abs($last_gap)} {
+      set head [expr {$last_gap < 0 ? "west_head" : "east_head"}]
+      set $head [remove_driver [set $head]]
+      incr rounds -1
+      estimate_parasitics -placement
+      set west [mean_arrival $west_sta]
+      set east [mean_arrival $east_sta]
+    }
+    break
+  }
+  set last_gap [expr {$west - $east}]
+  if {$west < $east} {
+    set west_head [drive_loads [list [$west_head findITerm A]] $delay_buffer $root_x $root_y]
+  } else {
+    set east_head [drive_loads [list [$east_head findITerm A]] $delay_buffer $root_x $root_y]
+  }
+  incr rounds
   estimate_parasitics -placement
 }
-utl::info FLW 985 [format "clock tree: walker pins west %.1f east %.1f ps, registers %.1f ps against %.1f ps, %d trunk buffers" \
-  $west $east $registers $target $::trunk_count]
+utl::info FLW 985 [format "clock tree: walker clock pins west %.1f east %.1f ps after %d delay buffers" $west $east $rounds]
+
+# Balance the register branch against the walkers' registers
+# The middle of the top's register span is brought to the middle of the
+# walkers' register span: delay goes into the register branch when the top's
+# registers are early and into the trunk ahead of the root when they are late.
+set rounds 0
+for {set round 0} {$round < 20} {incr round} {
+  lassign [register_span 0] low high
+  set pins [concat $west_sta $east_sta]
+  set walker_low [expr {min([mean_arrival $west_sta], [mean_arrival $east_sta]) + $walker_early}]
+  set walker_high [expr {max([mean_arrival $west_sta], [mean_arrival $east_sta]) + $walker_late}]
+  set gap [expr {($low + $high) / 2 - ($walker_low + $walker_high) / 2}]
+  if {abs($gap) <= $tolerance} {
+    break
+  }
+  if {$round > 0 && $gap * $last_gap < 0} {
+    if {abs($gap) > abs($last_gap)} {
+      set head [expr {$last_gap < 0 ? "register_head" : "trunk_head"}]
+      set $head [remove_driver [set $head]]
+      incr rounds -1
+      estimate_parasitics -placement
+      lassign [register_span 0] low high
+    }
+    break
+  }
+  set last_gap $gap
+  if {$gap < 0} {
+    set register_head [drive_loads [list [$register_head findITerm A]] $delay_buffer $port_x $port_y]
+  } else {
+    set trunk_head [drive_loads [list [$trunk_head findITerm A]] $delay_buffer $port_x $port_y]
+  }
+  incr rounds
+  estimate_parasitics -placement
+}
+utl::info FLW 986 [format "clock tree: top registers %.1f to %.1f ps, walker registers %.1f to %.1f ps after %d delay buffers" \
+  $low $high $walker_low $walker_high $rounds]
+
+# Balance the channel tap the same way
+set rounds 0
+if {$channel_tap ne "NULL"} {
+  for {set round 0} {$round < 20} {incr round} {
+    lassign [register_span 1] channel_low channel_high
+    set walker_low [expr {min([mean_arrival $west_sta], [mean_arrival $east_sta]) + $walker_early}]
+    set walker_high [expr {max([mean_arrival $west_sta], [mean_arrival $east_sta]) + $walker_late}]
+    set gap [expr {($channel_low + $channel_high) / 2 - ($walker_low + $walker_high) / 2}]
+    if {$gap >= -$tolerance} {
+      if {$round > 0 && abs($gap) > abs($last_gap)} {
+        set channel_tap [remove_driver $channel_tap]
+        incr rounds -1
+        estimate_parasitics -placement
+        lassign [register_span 1] channel_low channel_high
+      }
+      break
+    }
+    set last_gap $gap
+    set channel_tap [drive_loads [list [$channel_tap findITerm A]] $delay_buffer $east_x $root_y]
+    incr rounds
+    estimate_parasitics -placement
+  }
+  utl::info FLW 990 [format "clock tree: channel registers %.1f to %.1f ps after %d delay buffers" \
+    $channel_low $channel_high $rounds]
+}
+
+# Delay the earliest registers of the top
+# A few registers hang on the upper levels of the register tree and came out
+# up to 30 ps before the rest. Those more than TRUNK_REGISTER_SPAN before the
+# latest get a delay buffer for each group on one clock net.
+set late 0.0
+set early_pins [dict create]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  if {$clock ne "clk"} continue
+  dict for {pin corners} $pins {
+    set late [expr {max($late, 1e12 * [dict get $corners slow])}]
+  }
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || 1e12 * [dict get $corners slow] >= $late - $::env(TRUNK_REGISTER_SPAN)} continue
+    dict lappend early_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set trimmed 0
+dict for {name group} $early_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $group {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  drive_loads $group $delay_buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  incr trimmed [llength $group]
+}
+estimate_parasitics -placement
+lassign [register_span 0] low high
+utl::info FLW 992 [format "clock tree: %d early registers on %d delay buffers, top registers %.1f to %.1f ps" \
+  $trimmed [dict size $early_pins] $low $high]
 
 # Legalize the trunk
 detailed_placement
@@ -227,7 +398,7 @@ foreach inst [$block getInsts] {
   lappend leaves [list {*}[pin_xy [$inst findITerm Y]] $inst]
 }
 if {[llength $::macro_clock_pins] > 0 && [llength $leaves] == 0} {
-  utl::error FLW 986 "clock tree: no ungated leaf buffer for the SRAM clock pins"
+  utl::error FLW 988 "clock tree: no ungated leaf buffer for the SRAM clock pins"
 }
 foreach entry $::macro_clock_pins {
   lassign $entry name
