@@ -43,6 +43,47 @@ modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
+# Clock domain crossings
+# The register port forwards each request to the clk side as a four-phase
+# handshake through two-flop synchronizers, and holds the address and data
+# stable while the forwarded request is high (Walrus-TWE specification,
+# section "Clocks, resets and modes").
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.core_rst_n", "u_regs.core_ack", "u_regs.fwd_req"]
+reason = "handshake request, acknowledge and core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_regs.u_rst_sync.sync_stage1"]
+modes = ["func"]
+reason = "the register port reset is synchronized in cfg_clk before it acts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.sync_stage1"]
+modes = ["func"]
+reason = "the core reset is synchronized in clk and then stretched before it acts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.fwd_wdata", "u_regs.fwd_we", "u_regs.fwd_addr"]
+reason = "held stable while the forwarded request is high, and sampled only after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_regs.cfg_rdata"]
+reason = "held until the acknowledge falls, and sampled only after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.cfg_rdata[25]"]
+to = ["scan_out"]
+reason = "the last flip-flop of a scan chain drives its scan output, which is read only while shifting"
+
 # Walker partitions
 [[macro]]
 name = "twe_walker"
