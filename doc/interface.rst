@@ -149,7 +149,8 @@ access and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable while ``cfg_req`` is high.
 
 An access takes about six ``cfg_clk`` cycles from request to acknowledge.
-Unmapped addresses read as 0 and ignore writes.
+Unmapped addresses read as 0 and ignore writes. Every writable field lies in
+bits 3:0, and writes ignore ``cfg_wdata[31:4]``.
 
 ===== ============ ====== ===========================================================
 Addr  Name         Access Function

@@ -26,6 +26,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold each chain across a clock change, and are transparent only while shifting"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every writable register field lies in bits 3:0, so the register port ignores the upper write data bits (Walrus-TWE interface, section \"Register port\")"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/twe_top.sdc"]

@@ -61,7 +61,7 @@ TOP_SCAN_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/scan.tcl \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_stitch.tcl stage_end.tcl stage_report.tcl)
 TOP_CTS_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/constraints/twe_top.sdc \
   $(addprefix $(TOP_ROOT)/flow/twe_top/,cts.tcl cts_pre.tcl cts_post.tcl) $(TOP_ROOT)/flow/common/clock_report.tcl
-TOP_GRT_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/common/grt_post.tcl
+TOP_GRT_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/common/grt_post.tcl $(TOP_ROOT)/flow/twe_top/grt_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_BACKEND_SETTINGS)
 TOP_FINAL_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/final_pre.tcl
 TOP_SCAN_CHAINS = $(TOP_RESULTS)/scan_chains.tsv
@@ -162,7 +162,7 @@ $(TOP_STAMPS)/grt: FORCE
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt
 	@echo "top: global route"
-	$(call top_backend,do-5_1_grt)
+	$(call top_backend,do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(TOP_ROOT)/flow/twe_top/grt_pre.tcl)
 
 # Detailed route and filler cells
 top-route: $(TOP_RESULTS)/5_route.odb
