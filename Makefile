@@ -14,7 +14,7 @@ WALKER_RESULTS = $(WALKER)/results/asap7/twe_walker/base
 WALKER_LOGS = $(WALKER)/logs/asap7/twe_walker/base
 WALKER_STAMPS = $(WALKER)/stamps
 WALKER_SETTINGS = flow/common/orfs.mk flow/common/asap7.mk flow/twe_walker/config.mk flow/twe_walker/sources.mk
-WALKER_SYNTH_INPUTS = $(WALKER_SETTINGS) $(WALKER_RTL) constraints/twe_walker.sdc
+WALKER_SYNTH_INPUTS = $(WALKER_SETTINGS) $(WALKER_RTL) constraints/twe_walker.sdc flow/common/map_arrays.tcl
 WALKER_FLOORPLAN_INPUTS = $(WALKER_STAMPS)/synth.sha flow/common/dont_use.tcl flow/common/scan_swap.tcl \
   flow/common/stage_report.tcl flow/twe_walker/pins.tcl flow/twe_walker/macros.tcl flow/twe_walker/pdn.tcl
 WALKER_GLOBAL_PLACE_INPUTS = $(WALKER_STAMPS)/floorplan.sha
@@ -25,7 +25,7 @@ WALKER_CTS_INPUTS = $(WALKER_STAMPS)/scan.sha flow/twe_walker/backend.mk flow/co
   flow/common/cts_post.tcl flow/common/clock_report.tcl
 WALKER_GRT_INPUTS = $(WALKER_STAMPS)/cts.sha flow/common/grt_post.tcl
 WALKER_ROUTE_INPUTS = $(WALKER_STAMPS)/grt.sha
-WALKER_FINAL_INPUTS = $(WALKER_STAMPS)/route.sha
+WALKER_FINAL_INPUTS = $(WALKER_STAMPS)/route.sha flow/twe_walker/eco_extract.tcl flow/twe_walker/eco.tcl
 WALKER_SCAN_CHAINS = $(WALKER_RESULTS)/scan_chains.tsv
 
 .PHONY: walker-synth walker-floorplan walker-global-place walker-place walker-report
@@ -114,9 +114,17 @@ $(WALKER_RESULTS)/5_route.odb: $(WALKER_STAMPS)/route.sha | $(WALKER_RESULTS)/5_
 	$(call orfs,twe_walker,do-5_route.sdc)
 
 # Walker final database, netlist, parasitics and GDS
+# The timing ECO works on the filled database before the final report, and
+# changes only the Vt flavour of cells, so the routing stays as it is.
+WALKER_ECO_SETTINGS = ECO_ROUNDS=6 ECO_HOLD_MARGIN=25
 $(WALKER_RESULTS)/6_final.gds: $(WALKER_STAMPS)/final.sha | $(WALKER_RESULTS)/5_route.odb
+	@echo "twe_walker: fill"
+	$(call orfs,twe_walker,do-6_1_fill do-6_1_fill.sdc)
+	@echo "twe_walker: timing ECO"
+	$(call orfs,twe_walker,run RUN_SCRIPT=$(CURDIR)/flow/twe_walker/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract)
+	$(call orfs,twe_walker,run RUN_SCRIPT=$(CURDIR)/flow/twe_walker/eco.tcl RUN_LOG_NAME_STEM=6_1_eco $(WALKER_ECO_SETTINGS))
 	@echo "twe_walker: final database and GDS"
-	$(call orfs,twe_walker,do-finish)
+	$(call orfs,twe_walker,do-6_final.sdc do-6_report elapsed)
 	$(call orfs,twe_walker,do-gds)
 
 # Walker views for the top

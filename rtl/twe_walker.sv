@@ -287,8 +287,19 @@ module twe_walker #(
     end
   end
 
+  // Hold the checks until a reset has acted
+  // Gate-level runs start every register at random, so the walker may look
+  // out of reset for the first cycles.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
       one_pending: assert (!(doc_valid_q && pending_valid));
     end
   end

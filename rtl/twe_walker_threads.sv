@@ -31,7 +31,7 @@ module twe_walker_threads #(
     logic [7:0] row0;
     logic [7:0] row1;
     logic [2:0] offset;
-    logic [7:0] row0_banks;
+    logic [6:0] row0_banks;
   } context_t;
 
   logic [THREADS-1:0] active;
@@ -54,7 +54,7 @@ module twe_walker_threads #(
   logic [THREAD_BITS-1:0] wb_thread;
   logic [THREADS-1:0]     wb_hit;
   logic                   wb_group;
-  logic [26:0]            wb_rows;
+  logic [25:0]            wb_rows;
 
   logic [1:0]         job_valid;
   context_t           job [2];
@@ -131,9 +131,12 @@ module twe_walker_threads #(
 
   // Form the eight bank rows
   // The context holds which banks take the first row, so no offset decode sits between the grant and the banks.
-  for (genvar b = 0; b < 8; b++) begin : g_row
+  // Bank 7 always takes the first row, because the record offset is at most 7, so it has no select bit.
+  for (genvar b = 0; b < 7; b++) begin : g_row
     assign bank_row[b] = issue_context.row0_banks[b] ? issue_context.row0 : issue_context.row1;
   end
+
+  assign bank_row[7] = issue_context.row0;
 
   // Carry thread tags to write-back
   always_ff @(posedge clk) begin
@@ -155,7 +158,7 @@ module twe_walker_threads #(
   assign wb_valid = tag_valid[LOOP-2];
   assign wb_thread = tag_thread[LOOP-2];
   assign wb_group = wb_thread >= THREAD_BITS'(HALF);
-  assign wb_rows = {wb_addr[10:3], wb_addr[10:3] + 8'd1, wb_addr[2:0], 8'hff << wb_addr[2:0]};
+  assign wb_rows = {wb_addr[10:3], wb_addr[10:3] + 8'd1, wb_addr[2:0], 7'(8'hff << wb_addr[2:0])};
 
   for (genvar t = 0; t < THREADS; t++) begin : g_hit
     assign wb_hit[t] = wb_valid && (wb_thread == THREAD_BITS'(t));
@@ -366,7 +369,7 @@ module twe_walker_threads #(
         job_reg.row0 <= root_now[10:3];
         job_reg.row1 <= root_now[10:3] + 8'd1;
         job_reg.offset <= root_now[2:0];
-        job_reg.row0_banks <= 8'hff << root_now[2:0];
+        job_reg.row0_banks <= 7'(8'hff << root_now[2:0]);
       end
     end
 
@@ -374,6 +377,17 @@ module twe_walker_threads #(
 
     for (genvar i = 0; i < 8; i++) begin : g_dispatched
       assign slot_dispatched[2*i + g] = fill && last_tree && (cursor_index == 3'(i));
+    end
+  end
+
+  // Hold the checks until a reset has acted
+  // Gate-level runs start every register at random, so the walker may look
+  // out of reset for the first cycles.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
     end
   end
 
@@ -391,14 +405,14 @@ module twe_walker_threads #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       loop_bound: assert ((in_flight & ~in_pipeline) == '0);
     end
   end
 
   // Check the registered grant against the thread state
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       grant_current: assert (grant == arbitrate(active & ~in_flight, priority_mask));
     end
   end

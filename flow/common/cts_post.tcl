@@ -105,6 +105,33 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Upsize the clock buffers with slow edges
+# Sign-off holds register clock pins to 60 ps at the typical corner, and the
+# routed wires came out slower than this estimate: two pins of a gated leaf
+# ended at 60.3 ps. Each buffer whose registers see more than CLOCK_LEAF_SLEW
+# at the slow corner takes the next larger size.
+set larger [dict create BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+set upsized {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(CLOCK_LEAF_SLEW)} {
+    continue
+  }
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $larger $master] || [lsearch -exact $upsized [$inst getName]] >= 0} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+  lappend upsized [$inst getName]
+}
+estimate_parasitics -placement
+utl::info FLW 964 "clock tree: [llength $upsized] clock buffers upsized for their edges"
+
 source $::env(PROJECT_DIR)/flow/common/clock_report.tcl
 source $::env(PROJECT_DIR)/flow/common/stage_report.tcl
 

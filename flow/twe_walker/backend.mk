@@ -8,6 +8,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export MACRO_CLOCK_PIN = clk
+export CLOCK_LEAF_SLEW = 60
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_post.tcl

@@ -11,6 +11,9 @@ include $(PROJECT_DIR)/flow/twe_walker/sources.mk
 export VERILOG_FILES = $(WALKER_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/twe_walker.sdc
 
+# Synthesis
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/common/map_arrays.tcl
+
 # Outline
 export DIE_AREA = 0 0 176.526 126.09
 export CORE_AREA = 1.08 1.08 175.446 125.01
@@ -27,7 +30,14 @@ export PAIR_CHANNEL = 12.0
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export PDN_TCL = $(PROJECT_DIR)/flow/twe_walker/pdn.tcl
+export BANK_CHANNEL_MAX = 15.0
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/common/stage_end.tcl
+
+# Repair
+# Slew and load are repaired to 80% of their limits. Repaired on estimated
+# wires, 19 scan enable pins came out of routing at 337 ps against 320 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/stage_end.tcl

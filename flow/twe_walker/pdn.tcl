@@ -14,7 +14,7 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_middle [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set band_bottom $core_bottom
 set band_top [ord::dbu_to_microns [$core yMax]]
-set channels {}
+set rows [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -27,11 +27,22 @@ foreach inst [$block getInsts] {
   } else {
     set band_top [expr {min($band_top, $low)}]
   }
-  if {[$inst getOrient] eq "MY"} {
-    lappend channels [ord::dbu_to_microns [$box xMax]]
+  dict lappend rows $low [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+
+# Find the channels between neighbouring banks of each row
+set channels {}
+dict for {low banks} $rows {
+  set banks [lsort -real -index 0 $banks]
+  for {set index 1} {$index < [llength $banks]} {incr index} {
+    set left [lindex $banks [expr {$index - 1}] 1]
+    set right [lindex $banks $index 0]
+    if {$right - $left <= $::env(BANK_CHANNEL_MAX)} {
+      lappend channels [list $left $right]
+    }
   }
 }
-set channels [lsort -unique -real $channels]
+set channels [lsort -unique $channels]
 
 # Standard cell grid
 set strap_pitch 5.4
@@ -61,10 +72,12 @@ proc midway_straps {layer width spacing offset pitch from to} {
 midway_straps M6 0.288 0.096 $m6_offset $strap_pitch \
   [expr {$band_bottom - $core_bottom}] [expr {$band_top - $core_bottom}]
 
-# Double the M5 straps in each pair channel, beside the window registers
-foreach channel_left $channels {
-  set from [expr {$channel_left - $core_left}]
-  midway_straps M5 0.12 0.072 $m5_offset $strap_pitch $from [expr {$from + $::env(PAIR_CHANNEL)}]
+# Double the M5 straps in each channel between banks
+# The window registers fill the pair channels, and clock leaves and logic fill
+# the channels between pairs, where a leaf had the walker's worst drop.
+foreach channel $channels {
+  lassign $channel left right
+  midway_straps M5 0.12 0.072 $m5_offset $strap_pitch [expr {$left - $core_left}] [expr {$right - $core_left}]
 }
 
 # Vias between the layers
