@@ -18,23 +18,30 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `top_place_3`_, run 9          placement      52.9     0.0      1.4      n/a      n/a   3,168.9
 `top_cts_1`_                   clock tree     -350.9   -20,446  -316.7   n/a      n/a   3,322.5
 `top_cts_2`_                   clock tree     -61.0    -2,667   12.2     n/a      n/a   3,611.2
+`walker_route_2`_              GDS, sign-off  9.0      0.0      6.4      0        0     5,441.2
+`top_route_1`_                 GDS, sign-off  25.3     0.0      -350.8   0        0     3,547.9
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
-The walker's routed figures are sign-off's, in its worst mode and corner.
+The routed figures are sign-off's, in the worst mode and corner. The top's
+hold miss is in shift mode, and its functional hold is +0.6 ps.
 The first clock step of the top stopped in hold repair, and its figures are
 those of the flow's report before the repair. In the second, every failing
 endpoint is a scan enable pin, which sign-off holds at 0 in functional mode.
 
 `walker_outline`_ derives the walker's outline, macro rows, pins, grid and
 port budgets. `walker_threads`_ records the choice of ``THREADS``.
+`rtl_freeze`_ records the freeze of the RTL and the changes before it.
 `walker_cts_1`_ and `walker_scan_1`_ record the walker's clock tree trials and
 scan chains, `top_floorplan`_ the top's outline, and `bench_mutants`_ the
 bench's coverage and mutants. ``signoff.csv`` holds the figures of the last
 recorded sign-off run.
 
-``twe_walker_routed.png`` shows the routed walker, and
-``ir_twe_walker_VDD_first.png`` and ``ir_twe_walker_VSS_first.png`` its first
-drop maps from the virus run.
+``twe_walker_routed.png`` and ``twe_top_routed.png`` show the routed levels.
+``ir_twe_walker_VDD_first.png`` and ``ir_twe_walker_VSS_first.png`` are the
+walker's drop maps from the virus run before its hot spot was cleared,
+``ir_twe_walker_VDD.png`` and ``ir_twe_walker_VSS.png`` those after, and
+``ir_twe_top_VDD_first.png`` and ``ir_twe_top_VSS_first.png`` the top's first
+maps.
 
 .. _walker_synth_1: walker_synth_1.rst
 .. _walker_place_1: walker_place_1.rst
@@ -47,5 +54,8 @@ drop maps from the virus run.
 .. _top_place_3: top_place_3.rst
 .. _top_cts_1: top_cts_1.rst
 .. _top_cts_2: top_cts_2.rst
+.. _walker_route_2: walker_route_2.rst
+.. _top_route_1: top_route_1.rst
+.. _rtl_freeze: rtl_freeze.rst
 .. _top_floorplan: top_floorplan.rst
 .. _bench_mutants: bench_mutants.rst

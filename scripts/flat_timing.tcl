@@ -50,7 +50,11 @@ foreach walker {u_walker0 u_walker1 u_walker2 u_walker3} {
 }
 
 # Apply the mode
+# The port budgets count from the mean clock arrival only once the tree is
+# taken as built. Without it they count from an ideal edge, and every port
+# path read about 500 ps off.
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
 read_sdc constraints/twe_top.sdc
 set_propagated_clock [all_clocks]
 

@@ -66,7 +66,7 @@ TOP_ROUTE_INPUTS = $(TOP_BACKEND_SETTINGS)
 TOP_FINAL_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/final_pre.tcl
 TOP_SCAN_CHAINS = $(TOP_RESULTS)/scan_chains.tsv
 
-.PHONY: top-walker-views top-synth-blackbox top-synth top-floorplan top-place top-picture top-clean
+.PHONY: top-walker-views top-synth-blackbox top-synth top-floorplan top-place top-picture top-picture-routed top-clean
 .PHONY: top-scan top-cts top-grt top-route top-final top-report
 
 # Walker abstract
@@ -202,6 +202,15 @@ $(TOP_ROOT)/runs/twe_top_placed.png: $(TOP_RESULTS)/3_6_place_repair_timing.odb 
   $(TOP_ROOT)/flow/common/picture.tcl $(TOP_ROOT)/flow/common/picture_view.tcl
 	@echo "top: picture of the placed top"
 	QT_QPA_PLATFORM=offscreen PROJECT_DIR=$(TOP_ROOT) PICTURE_ODB=$< PICTURE_PNG=$@ \
+	  openroad -no_init -exit $(TOP_ROOT)/flow/common/picture.tcl
+
+# Picture of the routed top
+top-picture-routed: $(TOP_ROOT)/runs/twe_top_routed.png
+
+$(TOP_ROOT)/runs/twe_top_routed.png: $(TOP_RESULTS)/6_final.gds \
+  $(TOP_ROOT)/flow/common/picture.tcl $(TOP_ROOT)/flow/common/picture_view.tcl
+	@echo "top: picture of the routed top"
+	QT_QPA_PLATFORM=offscreen PROJECT_DIR=$(TOP_ROOT) PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$@ \
 	  openroad -no_init -exit $(TOP_ROOT)/flow/common/picture.tcl
 
 top-clean:
