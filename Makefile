@@ -29,7 +29,7 @@ WALKER_FINAL_INPUTS = $(WALKER_STAMPS)/route.sha flow/twe_walker/eco_extract.tcl
 WALKER_SCAN_CHAINS = $(WALKER_RESULTS)/scan_chains.tsv
 
 .PHONY: walker-synth walker-floorplan walker-global-place walker-place walker-report
-.PHONY: walker-scan walker-cts walker-grt walker-route walker-final walker-views
+.PHONY: walker-scan walker-cts walker-grt walker-route walker-final walker-views walker-clock-span
 walker-synth: $(WALKER_RESULTS)/1_synth.odb
 walker-floorplan: $(WALKER_RESULTS)/2_floorplan.odb
 walker-global-place: $(WALKER_RESULTS)/3_3_place_gp.odb
@@ -153,6 +153,15 @@ $(WALKER_VIEWS)/twe_walker.lef: $(WALKER_RESULTS)/6_final.gds
 	cp $(WALKER_RESULTS)/6_final.gds $(WALKER_VIEWS)/twe_walker.gds
 	cp $(WALKER_ABSTRACT_RESULTS)/twe_walker.lef $(WALKER_VIEWS)/twe_walker.lef
 	@ls -l $(WALKER_VIEWS)
+
+# Walker register span from its clock pin, for the top's clock step
+# The Liberty view's clock tree paths count the SRAM clock pins too.
+WALKER_CLOCK_SPAN = $(WALKER_VIEWS)/twe_walker_clock_span.txt
+walker-clock-span: $(WALKER_CLOCK_SPAN)
+$(WALKER_CLOCK_SPAN): $(WALKER_VIEWS)/twe_walker.lef flow/twe_walker/clock_span.tcl flow/common/clock_report.tcl
+	@echo "twe_walker: register clock span"
+	$(call orfs,twe_walker,run RUN_SCRIPT=$(CURDIR)/flow/twe_walker/clock_span.tcl RUN_LOG_NAME_STEM=6_clock_span \
+	  CLOCK_SPAN_FILE=$@)
 
 # Print the summary of each stage from its log
 walker-report:

@@ -52,14 +52,17 @@ set_load 4 [all_outputs]
 # The handshake in twe_regs and the core reset passed into the cfg_clk domain
 # are the only paths between the clocks, and each ends at a synchronizer or
 # at data that the synchronized handshake qualifies. In shift the tester runs
-# both clocks together, so the chains are timed as synchronous there.
+# both clocks together, so the chains are timed as synchronous there. The
+# flow keeps hold between the clocks, because shift needs it.
 if {$top_mode ne "shift"} {
   # Bound register port requests to one core period for synchronizer settling.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-  # Synchronizers take register port requests, so hold is not checked.
-  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
   # Bound acknowledge, read data and core reset to one core period.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+}
+if {$top_mode eq "func"} {
+  # Synchronizers take register port requests, so hold is not checked.
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
   # Synchronizers take acknowledge and core reset, so hold is not checked.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 }
@@ -124,4 +127,7 @@ if {$top_mode eq "flow"} {
   set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
   # Hold stays at the launch edge of the core clock.
   set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+  # The bound between the clocks would override the multicycle on the test
+  # pins' paths into cfg_clk registers, so they get the shift period there too.
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
 }

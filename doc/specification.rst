@@ -515,13 +515,19 @@ The flow builds the top's tree in this order:
 3. The registers in the vertical channel lie about 190 um east of the band.
    They hang on a tap at the crossing of the channels, which the east branch
    drives, so that the band's tree is not stretched over the channel.
-4. Delay buffers bring the west walker clock pins to the east ones. They then
-   bring the middle of the top's register span, and of the channel's, to the
-   middle of the walkers' register span. The walker's span is read from its
-   slow Liberty view (min_clock_tree_path and max_clock_tree_path).
-5. Registers more than 90 ps before the latest register of the top get a delay
-   buffer of their own.
-6. The SRAM clock pins go onto the nearest ungated leaf of the register tree.
+4. Delay buffers bring the west walker clock pins to the east ones.
+5. Registers of the top more than 40 ps before the latest one are delayed, in
+   up to three rounds of one buffer each. A buffer goes ahead of a leaf whose
+   registers are all early, and otherwise one drives at most eight of them.
+6. Delay buffers bring the middle of the top's register span, and of the
+   channel's, to the middle of the walkers' register span. The walker's span
+   is measured over its own registers from its clock pin on its routed
+   database, because the Liberty view's clock tree paths include the SRAM
+   clock pins.
+7. The SRAM clock pins go onto the nearest ungated leaf of the register tree.
+8. A chain of delay buffers at the ``cfg_clk`` pin brings the mean of the
+   ``cfg_clk`` registers to that of the ``clk`` registers. The tester runs
+   both clocks together in shift mode, where every path between them is timed.
 
 
 Power grid and IR drop

@@ -26,7 +26,10 @@ export TRUNK_STAGES = 3
 export TRUNK_EAST_STAGES = 3
 export TRUNK_PIN_GAP = 3.0
 export TRUNK_TOLERANCE = 6.0
-export TRUNK_REGISTER_SPAN = 90.0
+export TRUNK_REGISTER_SPAN = 40.0
+export TRUNK_TRIM_LOADS = 8
+export TRUNK_TRIM_ROUNDS = 3
+export WALKER_CLOCK_SPAN = $(TOP_WALKER_VIEWS)/twe_walker_clock_span.txt
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_post.tcl

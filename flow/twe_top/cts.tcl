@@ -12,12 +12,12 @@ clock_tree_synthesis {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
 # Legalize the tree
-# The tree builder puts the leaf of the vertical channel's registers over
-# walker 0, about 90 um from the nearest row, so the displacement limit is
-# raised above the flow's default of 500 sites and 100 rows.
+# The tree builder can leave a buffer over a walker, up to 90 um from the
+# nearest row, where the flow's limit of 27 um fails, so the limit here is
+# 100 um.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement -max_displacement {4000 500}
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 

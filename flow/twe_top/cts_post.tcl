@@ -53,22 +53,16 @@ proc pin_xy {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Read the span of the walker's register latency from its slow view
-proc walker_tree_path {kind} {
-  foreach lib $::env(SLOW_LIB_FILES) {
-    if {[file tail $lib] ne "twe_walker_slow.lib"} continue
-    set stream [open $lib]
-    set text [read $stream]
-    close $stream
-    set pattern {pin\("clk"\).*?KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-    if {[regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-      return $value
-    }
-  }
-  utl::error FLW 982 "clock tree: no ${kind}_clock_tree_path for the walker clock pin in SLOW_LIB_FILES"
+# Read the span of the walker's register latency from its clock pin
+# The Liberty view's max_clock_tree_path counts the SRAM clock pins, which
+# stand 65 ps after the latest register, so the span comes from the routed
+# walker's own registers.
+set stream [open $::env(WALKER_CLOCK_SPAN)]
+lassign [read $stream] walker_early walker_late
+close $stream
+if {![string is double -strict $walker_early] || ![string is double -strict $walker_late]} {
+  utl::error FLW 982 "clock tree: no register span in $::env(WALKER_CLOCK_SPAN)"
 }
-set walker_early [walker_tree_path min]
-set walker_late [walker_tree_path max]
 utl::info FLW 983 [format "clock tree: walker registers %.1f to %.1f ps after its clock pin" $walker_early $walker_late]
 
 # Find the root and the walker clock pins
@@ -243,6 +237,90 @@ for {set round 0} {$round < 20} {incr round} {
 }
 utl::info FLW 985 [format "clock tree: walker clock pins west %.1f east %.1f ps after %d delay buffers" $west $east $rounds]
 
+# Delay the earliest registers of the top
+# The tree builder spread the top's registers over 170 ps, with nine in ten
+# more than 50 ps before the latest. Those more than TRUNK_REGISTER_SPAN
+# before the latest get a delay buffer ahead of their leaf where the whole
+# leaf is early, and otherwise one for every TRUNK_TRIM_LOADS of them, since
+# one buffer for a whole leaf net gave clock edges of 120 ps. Each round
+# delays them by one buffer, which is less than the span. The channel tap's
+# registers are balanced on their own below.
+set times [lsort -real [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] \
+  {expr {1e12 * [dict get $corners slow]}}]]
+set count [llength $times]
+utl::info FLW 996 [format "clock tree: top registers at 0/10/50/90/100%% %.1f %.1f %.1f %.1f %.1f ps before delays" \
+  [lindex $times 0] [lindex $times [expr {$count / 10}]] [lindex $times [expr {$count / 2}]] \
+  [lindex $times [expr {$count * 9 / 10}]] [lindex $times end]]
+
+proc leaf_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    set pin [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
+    set input [[$iterm getInst] findITerm $pin]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+      return $input
+    }
+  }
+  return NULL
+}
+set trimmed 0
+set trim_buffers 0
+for {set round 0} {$round < $::env(TRUNK_TRIM_ROUNDS)} {incr round} {
+  set late 0.0
+  set early_pins [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [lsearch -exact $::channel_sink_names [$iterm getName]] >= 0} continue
+      set late [expr {max($late, 1e12 * [dict get $corners slow])}]
+    }
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [lsearch -exact $::channel_sink_names [$iterm getName]] >= 0} continue
+      if {1e12 * [dict get $corners slow] >= $late - $::env(TRUNK_REGISTER_SPAN)} continue
+      dict lappend early_pins [[$iterm getNet] getName] [list {*}[pin_xy $iterm] $iterm]
+    }
+  }
+  if {[dict size $early_pins] == 0} {
+    break
+  }
+  dict for {name group} $early_pins {
+    # Delay a whole leaf ahead of its driver
+    set net [$block findNet $name]
+    set driver_input [leaf_input $net]
+    if {$driver_input ne "NULL" && [llength $group] == [llength [$net getITerms]] - 1} {
+      drive_loads [list $driver_input] $delay_buffer {*}[pin_xy $driver_input]
+      incr trimmed [llength $group]
+      incr trim_buffers
+      continue
+    }
+
+    # Delay part of a leaf in groups
+    set group [lsort -real -index 0 $group]
+    set chunks [expr {([llength $group] + $::env(TRUNK_TRIM_LOADS) - 1) / $::env(TRUNK_TRIM_LOADS)}]
+    set size [expr {([llength $group] + $chunks - 1) / $chunks}]
+    for {set first 0} {$first < [llength $group]} {incr first $size} {
+      set chunk [lrange $group $first [expr {$first + $size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $chunk {
+        set sum_x [expr {$sum_x + [lindex $entry 0]}]
+        set sum_y [expr {$sum_y + [lindex $entry 1]}]
+      }
+      drive_loads [lmap entry $chunk {lindex $entry 2}] $delay_buffer \
+        [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+      incr trimmed [llength $chunk]
+      incr trim_buffers
+    }
+  }
+  estimate_parasitics -placement
+}
+lassign [register_span 0] low high
+utl::info FLW 992 [format "clock tree: %d early registers on %d delay buffers, top registers %.1f to %.1f ps" \
+  $trimmed $trim_buffers $low $high]
+
 # Balance the register branch against the walkers' registers
 # The middle of the top's register span is brought to the middle of the
 # walkers' register span: delay goes into the register branch when the top's
@@ -305,43 +383,57 @@ if {$channel_tap ne "NULL"} {
     $channel_low $channel_high $rounds]
 }
 
-# Delay the earliest registers of the top
-# A few registers hang on the upper levels of the register tree and came out
-# up to 30 ps before the rest. Those more than TRUNK_REGISTER_SPAN before the
-# latest get a delay buffer for each group on one clock net.
-set late 0.0
-set early_pins [dict create]
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  if {$clock ne "clk"} continue
-  dict for {pin corners} $pins {
-    set late [expr {max($late, 1e12 * [dict get $corners slow])}]
+# Bring the register port clock to the core clock
+# In shift the tester runs both clocks together and every path between them
+# is timed. The cfg_clk tree is short, and its registers led those of clk by
+# over 400 ps and missed hold, so delay buffers at its port bring the mean of
+# its registers to that of the top's clk registers.
+proc clock_mean {name} {
+  set sum 0.0
+  set count 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne $name} continue
+    dict for {pin corners} $pins {
+      set sum [expr {$sum + 1e12 * [dict get $corners slow]}]
+      incr count
+    }
   }
-  dict for {pin corners} $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || 1e12 * [dict get $corners slow] >= $late - $::env(TRUNK_REGISTER_SPAN)} continue
-    dict lappend early_pins [[$iterm getNet] getName] $iterm
+  if {$count == 0} {
+    utl::error FLW 993 "clock tree: no registers on $name"
   }
+  return [expr {$sum / $count}]
 }
-set trimmed 0
-dict for {name group} $early_pins {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $group {
-    lassign [pin_xy $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+set core_area [$block getCoreArea]
+set cfg_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set cfg_x [expr {max([ord::dbu_to_microns [$core_area xMin]], [ord::dbu_to_microns [$cfg_box xMin]])}]
+set cfg_y [expr {min(max([ord::dbu_to_microns [$core_area yMin]], [ord::dbu_to_microns [$cfg_box yMin]]), \
+  [ord::dbu_to_microns [$core_area yMax]])}]
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+set cfg_head NULL
+set rounds 0
+for {set round 0} {$round < 60} {incr round} {
+  set gap [expr {[clock_mean cfg_clk] - [clock_mean clk]}]
+  if {$gap >= -$tolerance} {
+    if {$round > 0 && abs($gap) > abs($last_gap)} {
+      remove_driver $cfg_head
+      incr rounds -1
+      estimate_parasitics -placement
+      set gap [expr {[clock_mean cfg_clk] - [clock_mean clk]}]
+    }
+    break
   }
-  drive_loads $group $delay_buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-  incr trimmed [llength $group]
+  set last_gap $gap
+  if {$cfg_head eq "NULL"} {
+    set loads [lmap iterm [$cfg_net getITerms] {set iterm}]
+  } else {
+    set loads [list [$cfg_head findITerm A]]
+  }
+  set cfg_head [drive_loads $loads $delay_buffer $cfg_x $cfg_y]
+  incr rounds
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
-lassign [register_span 0] low high
-utl::info FLW 992 [format "clock tree: %d early registers on %d delay buffers, top registers %.1f to %.1f ps" \
-  $trimmed [dict size $early_pins] $low $high]
-
-# Legalize the trunk
-detailed_placement
-estimate_parasitics -placement
+utl::info FLW 994 [format "clock tree: cfg_clk registers %.1f ps from those of clk after %d delay buffers" \
+  $gap $rounds]
 
 # Tell whether a clock buffer is reached without passing a clock gate
 proc ungated {inst} {
@@ -392,9 +484,12 @@ proc drives_registers {inst} {
 }
 
 # Hang each SRAM clock pin on the nearest ungated leaf of the register tree
+# A leaf is a net of registers alone, from the tree or from the delays for
+# early registers.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]] || ![drives_registers $inst] || ![ungated $inst]} continue
+  if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clk_trunk_* [$inst getName]]} continue
+  if {![drives_registers $inst] || ![ungated $inst]} continue
   lappend leaves [list {*}[pin_xy [$inst findITerm Y]] $inst]
 }
 if {[llength $::macro_clock_pins] > 0 && [llength $leaves] == 0} {
@@ -417,6 +512,10 @@ foreach entry $::macro_clock_pins {
   $iterm connect [[$best findITerm Y] getNet]
   utl::info FLW 987 [format "clock tree: %s on %s, %.1f um away" $name [$best getName] $best_distance]
 }
+
+# Legalize the trunk
+detailed_placement
+estimate_parasitics -placement
 
 # Time against the built tree
 # The port budgets count from the mean clock arrival, which the constraints

@@ -8,7 +8,7 @@ endif
 TOP_WORK = $(TOP_ROOT)/build/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/twe_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # Run one ORFS step of the top
@@ -59,7 +59,7 @@ TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) $(TOP_ROOT)/flow/twe_top/backend.mk $(TOP
   $(TOP_BACKEND_VIEWS)/twe_walker_slow.lib $(TOP_BACKEND_VIEWS)/twe_walker_fast.lib
 TOP_SCAN_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/scan.tcl \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_stitch.tcl stage_end.tcl stage_report.tcl)
-TOP_CTS_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/constraints/twe_top.sdc \
+TOP_CTS_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/constraints/twe_top.sdc $(TOP_BACKEND_VIEWS)/twe_walker_clock_span.txt \
   $(addprefix $(TOP_ROOT)/flow/twe_top/,cts.tcl cts_pre.tcl cts_post.tcl) $(TOP_ROOT)/flow/common/clock_report.tcl
 TOP_GRT_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/common/grt_post.tcl $(TOP_ROOT)/flow/twe_top/grt_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_BACKEND_SETTINGS)
@@ -146,7 +146,7 @@ $(TOP_RESULTS)/3_7_scan.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_ST
 # Clock trunk, register tree, hold and setup repair
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_STAMPS)/cts: FORCE
+$(TOP_STAMPS)/cts: $(TOP_BACKEND_VIEWS)/twe_walker_clock_span.txt FORCE
 	@$(call stamp,$@,$(TOP_CTS_INPUTS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_7_scan.odb $(TOP_STAMPS)/cts
