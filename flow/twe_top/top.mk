@@ -8,7 +8,7 @@ endif
 TOP_WORK = $(TOP_ROOT)/build/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/twe_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_CORES ?= 8
+TOP_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 
 # Run one ORFS step of the top
