@@ -124,10 +124,11 @@ set_output_delay {*}$core_outside -min 0 $test_outputs
 # tenth of the core clock, and reach every scan flop over a large tree.
 if {$top_mode eq "flow"} {
   # Scan enable and test mode settle within one shift period.
-  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
   # Hold stays at the launch edge of the core clock.
-  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
-  # The bound between the clocks would override the multicycle on the test
-  # pins' paths into cfg_clk registers, so they get the shift period there too.
+  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+  # The bound between the clocks would override a multicycle into cfg_clk
+  # registers, and a multicycle pair across the clocks set hold 36 ns late,
+  # so these paths get a bound of one shift period and keep the default hold.
   set_max_delay 10000 -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
 }
