@@ -20,6 +20,7 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `top_cts_2`_                   clock tree     -61.0    -2,667   12.2     n/a      n/a   3,611.2
 `walker_route_2`_              GDS, sign-off  9.0      0.0      6.4      0        0     5,441.2
 `top_route_1`_                 GDS, sign-off  25.3     0.0      -350.8   0        0     3,547.9
+`walker_route_3`_              GDS, sign-off  3.4      0.0      6.4      0        0     5,387.5
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner. The top's
@@ -56,6 +57,7 @@ maps.
 .. _top_cts_2: top_cts_2.rst
 .. _walker_route_2: walker_route_2.rst
 .. _top_route_1: top_route_1.rst
+.. _walker_route_3: walker_route_3.rst
 .. _rtl_freeze: rtl_freeze.rst
 .. _top_floorplan: top_floorplan.rst
 .. _bench_mutants: bench_mutants.rst
