@@ -85,9 +85,9 @@ reason = "held until the acknowledge falls, and sampled only after the acknowled
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.cfg_rdata[25]"]
+from = ["u_regs.cfg_rdata"]
 to = ["scan_out"]
-reason = "the last flip-flop of a scan chain drives its scan output, which is read only while shifting"
+reason = "the last flip-flop of scan chain 19 is a cfg_rdata bit, whose place in the chain follows the stitching by location, and it drives scan_out[19], which is read only while shifting"
 
 # Walker partitions
 [[macro]]
