@@ -21,10 +21,12 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `walker_route_2`_              GDS, sign-off  9.0      0.0      6.4      0        0     5,441.2
 `top_route_1`_                 GDS, sign-off  25.3     0.0      -350.8   0        0     3,547.9
 `walker_route_3`_              GDS, sign-off  3.4      0.0      6.4      0        0     5,387.5
+`top_route_2`_                 GDS, sign-off  20.5     0.0      -3.0     0        0     3,622.3
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner. The top's
-hold miss is in shift mode, and its functional hold is +0.6 ps.
+hold misses are in shift mode. Its functional hold was +0.6 ps in the first
+build and +0.9 ps in the second.
 The first clock step of the top stopped in hold repair, and its figures are
 those of the flow's report before the repair. In the second, every failing
 endpoint is a scan enable pin, which sign-off holds at 0 in functional mode.
@@ -42,7 +44,8 @@ recorded sign-off run.
 walker's drop maps from the virus run before its hot spot was cleared,
 ``ir_twe_walker_VDD.png`` and ``ir_twe_walker_VSS.png`` those after, and
 ``ir_twe_top_VDD_first.png`` and ``ir_twe_top_VSS_first.png`` the top's first
-maps.
+maps, and ``ir_twe_top_VDD.png`` and ``ir_twe_top_VSS.png`` those of the
+second build. The walker's maps and picture are those of `walker_route_3`_.
 
 .. _walker_synth_1: walker_synth_1.rst
 .. _walker_place_1: walker_place_1.rst
@@ -58,6 +61,7 @@ maps.
 .. _walker_route_2: walker_route_2.rst
 .. _top_route_1: top_route_1.rst
 .. _walker_route_3: walker_route_3.rst
+.. _top_route_2: top_route_2.rst
 .. _rtl_freeze: rtl_freeze.rst
 .. _top_floorplan: top_floorplan.rst
 .. _bench_mutants: bench_mutants.rst

@@ -13,15 +13,16 @@ its March memory test. The block has 43 SRAM macros.
 
 <img src="runs/twe_top_routed.png" width="520" alt="twe_top routed, with the band of the top's logic on the west edge and the four walkers">
 
-The design is not signed off as a whole. The walker passes every check of
-the sign-off command (`SIGNOFF PASS twe_walker`, `runs/walker_route_2.rst`).
-The top is routed to GDS and has a whole sign-off run on record, made on the
-views of the walker's previous build: 24 checks pass, and gatesim, hold in
-shift mode, clock pin slew, data slew and the walker's level fail
-(`runs/top_route_1.rst`). The project's clock tree script finds 148.7 ps of
-skew across the block and 610.3 ps of insertion delay, over the limits of 100
-ps and 595 ps. Each miss is listed in `signoff/pending` with its figure, and
-`runs/README.rst` records the runs. The RTL is frozen at commit `4469ed9`
+The design is not yet signed off as a whole. The walker, built from the
+frozen RTL, passes every check of the sign-off command (`SIGNOFF PASS
+twe_walker`, `runs/walker_route_3.rst`). The top, rebuilt on its views, is
+routed to GDS, and its whole sign-off run leaves three misses open, each
+listed in `signoff/pending` with its figure: one hold path in shift mode
+short by 3.0 ps, 7 clock pins at up to 68.1 ps against 60 ps, and 90 pins
+over the data slew limit on nets that cross walker 0 (`runs/top_route_2.rst`).
+The project's clock tree script finds 75.1 ps of skew across the block and
+536.8 ps of insertion delay, within 100 ps and 595 ps. `runs/README.rst`
+records the runs. The RTL is frozen at commit `4469ed9`
 (`runs/rtl_freeze.rst`). After the freeze, an RTL change needs a reason from
 a report, a review or a failing test.
 
@@ -32,10 +33,10 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, walker, setup WNS, routed | 1.0 GHz | +9.0 ps | `runs/walker_route_2.rst`, sign-off |
+| Core clock, walker, setup WNS, routed | 1.0 GHz | +3.4 ps | `runs/walker_route_3.rst`, sign-off |
 | Hold, walker, routed | 0 ps | +6.4 ps | same run |
 | Core clock, walker, setup WNS after placement | 1.0 GHz | +1.3 ps (ideal clocks) | `runs/walker_place_2.rst` |
-| Core clock, top, setup WNS, routed | 1.0 GHz | +25.3 ps; hold +0.6 ps in func, -350.8 ps in shift (miss) | `runs/top_route_1.rst`, sign-off |
+| Core clock, top, setup WNS, routed | 1.0 GHz | +20.5 ps; hold +0.9 ps in func, -3.0 ps in shift (miss) | `runs/top_route_2.rst`, sign-off |
 | Hold at FF after placement | 0 ps | +1.1 ps walker, +1.4 ps top (ideal clocks) | same runs |
 | Throughput, 256 trees of mean depth 4 | 256 cycles per document | 255.81 | bench `+test=workload` |
 | Throughput, forest testing one feature bank | 256 | 255.62 | bench `+test=bank0` |
@@ -46,12 +47,12 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 | Walker outline | 1.4:1 | 176.526 x 126.09 um, 1.400:1 | `runs/walker_outline.rst` |
 | Block outline | 1.6:1 | 424.224 x 265.14 um, 1.600:1 | `runs/top_floorplan.rst` |
 | Channels between partitions | 12 um | 11.988 um and 11.832 um | `runs/top_floorplan.rst` |
-| SLVT share | 25% | 3.16% walker, 2.42% top, 3.05% block | `make slvt-share` on the routed top and the previous walker |
-| Insertion delay | 595 ps | 610.3 ps (miss); inside a walker about 239 ps | `make clock-tree`, `runs/top_route_1.rst` |
-| Skew | 80 ps per partition, 100 ps block | 49.7 ps in each walker; 148.7 ps across the block (miss) | same |
-| Static IR drop at virus power, walker share | 0.6% per rail | 0.366% VDD, 0.397% VSS | `runs/walker_route_2.rst`, sign-off |
-| Static IR drop at virus power, top share | 1.8% per rail | 1.485% VDD, 1.068% VSS | `runs/top_route_1.rst`, sign-off |
-| Power, virus run at SS | (estimate) | 23.44 mW walker, 101.96 mW block | sign-off power checks |
+| SLVT share | 25% | 3.08% walker, 2.38% top, 2.98% block | `make slvt-share`, `runs/top_route_2.rst` |
+| Insertion delay | 595 ps | 536.8 ps; inside a walker about 242 ps | `make clock-tree`, `runs/top_route_2.rst` |
+| Skew | 80 ps per partition, 100 ps block | 49.1 ps in each walker; 75.1 ps across the block | same |
+| Static IR drop at virus power, walker share | 0.6% per rail | 0.328% VDD, 0.347% VSS | `runs/walker_route_3.rst`, sign-off |
+| Static IR drop at virus power, top share | 1.8% per rail | 1.489% VDD, 1.007% VSS | `runs/top_route_2.rst`, sign-off |
+| Power, virus run at SS | (estimate) | 23.45 mW walker, 102.39 mW block | sign-off power checks |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `runs/bench_mutants.rst`, twe_top |
 | RTL coverage | 90% of lines and branches | 100% lines, 99.52% branches | `runs/bench_mutants.rst`, twe_top |
 
