@@ -243,3 +243,49 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
      - medium
      - Each walker stamp hashes the database of the stage before it.
      - make_stamps
+   * - 24
+     - The reset of the link registers, gated with a walker output in a gate
+       beside the east walker, crossed the channels twice and missed setup by
+       37.9 ps (``g_link[1].u_link/ld_stall``), where the global route's
+       estimate had read +0.4 ps.
+     - high
+     - Repair after the tree and after global routing aims 20 ps above zero,
+       and the crossing step moves such gates to their loads where that
+       leaves fewer crossings. The first fix closed the path (+51.9 ps); the
+       second did not catch the reset gates, whose reset came from a buffer at
+       the channel crossing.
+     - top_route_4, sign-off's slack check
+   * - 25
+     - Scan nets stitched after the crossing step ran between the band and
+       the east column without repeaters: 16 pins over the 320 ps slew limit,
+       512 ps at worst.
+     - medium
+     - The crossing step runs again after stitching, on the nets that carry
+       no repeaters yet (112 repeaters on 26 nets).
+     - top_route_4, sign-off's electrical check (no pin over)
+   * - 26
+     - Clock leaves spread their registers over 80 to 120 um, and 17 clock
+       pins reached 80.4 ps against 60 ps. With long leaf wires buffered, 18
+       pins of one leaf still reached 71.6 ps: that leaf also drove the clock
+       pins of both stage SRAMs.
+     - medium
+     - Leaf wires over 50 um are buffered after the tree. The timing ECO puts
+       SRAM clock pins that share a leaf with registers on a twin of the leaf
+       buffer; the clock step itself still hangs them on the nearest leaf.
+     - top_route_4, sign-off's clocks check
+   * - 27
+     - Walker 1's ``scan_out[0]`` reaches the port ``scan_out[4]`` on the west
+       edge 17.4 ps after its budget of 30% of the period in func at SS: 433 ps
+       inside the walker and 455 ps across the channels and the band.
+     - medium
+     - Open. The ECO's resizing gained about 11 ps on the flow's timing and
+       found no buffer that helps. What is left is the route itself: the
+       east walkers' scan pins sit far from the test pins on the west edge.
+     - top_route_4, sign-off's slack check
+   * - 28
+     - The ECO's detailed route, in a session of its own, takes up every net
+       of the top, so that a handful of cells costs a whole route.
+     - low
+     - None in the flow. The ECO runs once, with every repair in one pass, at
+       the build's thread count.
+     - top_hold_eco_2, top_route_4

@@ -12,3 +12,5 @@ The documents of the design are:
 * `Walrus-TWE interface <interface.rst>`_, the ports, packets and registers
 * `Walrus-TWE design review <design_review.rst>`_, the faults found in the plan
   and the tests that cover them
+* `Walrus-TWE integration guide <integration.rst>`_, the outline, pins,
+  supply, clock, bring-up, scan and hand-off views for the chip

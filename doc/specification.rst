@@ -511,6 +511,15 @@ stage delay of about 50 ps. A crossing shorter than 70 um is left to repair.
 The repeaters are BUFx6f in RVT, and repair may resize them but does not
 remove them.
 
+The top's scan chains are stitched by location after placement, and join
+registers on both sides of the channels. The crossing step therefore runs
+again after stitching, on every crossing net that carries no repeater yet
+(on `top_route_4`, 112 repeaters on 26 nets). Before the repeaters are
+planned, a gate beside an east walker whose loads are all on the band's side
+moves to them when that leaves fewer crossings.
+
+.. _top_route_4: ../runs/top_route_4.rst
+
 
 Clock tree
 ----------
@@ -561,7 +570,10 @@ The flow builds the top's tree in this order:
 
 1. The tree builder clocks the registers of the top from the clock pin, with
    the walker and SRAM clock pins taken off the net. Clock gates are clustered
-   like registers, at most 40 um across.
+   like registers, at most 40 um across. Leaf wires over 50 um then get a
+   buffer. On the routed top of `top_route_3`, leaves whose registers spread
+   over 80 to 120 um reached 60 to 80 ps of clock slew at TT, and those
+   within 50 um at most 41 ps.
 2. One buffer at the corner drives both the register branch and the trunk up
    the band. From the root, one buffer drives the west walkers and three
    stages along the channel drive the east walkers.
@@ -582,7 +594,10 @@ The flow builds the top's tree in this order:
    clock pins.
 7. The SRAM clock pins go onto the nearest ungated leaf buffer of the tree
    builder, a BUFx12. They never go onto a delay buffer of step 5, because a
-   BUFx4 that also drove an SRAM 54 um away broke the clock slew limit.
+   BUFx4 that also drove an SRAM 54 um away broke the clock slew limit. A
+   leaf of 30 registers that took both stage SRAMs still gave 71.6 ps, so the
+   timing ECO moves each SRAM clock pin that shares a leaf with registers onto
+   a twin of that leaf's buffer on the same input net.
 8. A chain of delay buffers at the ``cfg_clk`` pin brings the mean of the
    ``cfg_clk`` registers to that of the ``clk`` registers. The tester runs
    both clocks together in shift mode, where every path between them is timed.
@@ -598,7 +613,18 @@ buffers), so the margin stays at 15 ps and the flow's constraints give the
 paths between the two clocks 20 ps more hold uncertainty than sign-off's
 modes.
 
+Setup is repaired after the tree and after global routing with a margin of
+20 ps. On `top_route_3` the routed database read 38 ps less setup slack than
+the global route's estimate, on a path through seven crossing repeaters.
+
+The last misses are repaired by a timing ECO on the routed database. It reads
+sign-off's slack tables and extraction of that database, repairs setup and
+slew there, puts delay buffers in front of each hold endpoint under 3 ps, and
+routes again. The detailed router takes up every net of the top in a session
+of its own, so the ECO runs once, with all of these in one pass.
+
 .. _top_route_2: ../runs/top_route_2.rst
+.. _top_route_3: ../runs/top_route_3.rst
 
 
 Power grid and IR drop

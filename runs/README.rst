@@ -24,9 +24,11 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `top_route_2`_                 GDS, sign-off  20.5     0.0      -3.0     0        0     3,622.3
 `top_cts_3`_                   clock tree     -109.6   -291.7   n/a      n/a      n/a   3,286.1
 `top_route_3`_                 GDS, sign-off  -37.9    n/a      -20.2    0        n/a   n/a
+`top_route_4`_                 GDS, sign-off  -17.4    -17.4    2.1      0        n/a   3,673.0
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
-The routed figures are sign-off's, in the worst mode and corner. The top's
+The routed figures are sign-off's, in the worst mode and corner; those of
+`top_route_4`_ come from its timing run before the timing ECO. The top's
 hold misses are in shift mode. Its functional hold was +0.6 ps in the first
 build and +0.9 ps in the second.
 The first and third clock steps of the top stopped in hold repair, and their
@@ -37,7 +39,8 @@ endpoint is a scan enable pin, which sign-off holds at 0 in functional mode.
 `walker_outline`_ derives the walker's outline, macro rows, pins, grid and
 port budgets. `walker_threads`_ records the choice of ``THREADS``.
 `rtl_freeze`_ records the freeze of the RTL and the changes before it.
-`top_hold_eco_1`_ records the first trial of the top's hold ECO and the
+`top_hold_eco_2`_ records the second trial of the ECO, whose detailed route
+took up the whole top. `top_hold_eco_1`_ records the first trial of the top's hold ECO and the
 comparison of the flow's hold estimate with sign-off, and `make_stamps`_ the
 change of the walker's stage stamps.
 `walker_cts_1`_ and `walker_scan_1`_ record the walker's clock tree trials and
@@ -54,6 +57,8 @@ maps, and ``ir_twe_top_VDD.png`` and ``ir_twe_top_VSS.png`` those of the
 second build. The walker's maps and picture are those of `walker_route_3`_.
 
 .. _walker_synth_1: walker_synth_1.rst
+.. _top_route_4: top_route_4.rst
+.. _top_hold_eco_2: top_hold_eco_2.rst
 .. _walker_place_1: walker_place_1.rst
 .. _walker_place_2: walker_place_2.rst
 .. _walker_outline: walker_outline.rst

@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # Databases of each level, newest stage first
 SCRIPTS_WALKER_RESULTS = build/flow/twe_walker/results/asap7/twe_walker/base
-SCRIPTS_TOP_RESULTS = build/flow_top/results/asap7/twe_top/base
+SCRIPTS_TOP_RESULTS = build/flow_top/results/asap7/twe_top/eco
 scripts_newest = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(1)/$(stage).odb)))
 SCRIPTS_WALKER_ODB ?= $(call scripts_newest,$(SCRIPTS_WALKER_RESULTS))
 SCRIPTS_TOP_ODB ?= $(call scripts_newest,$(SCRIPTS_TOP_RESULTS))

@@ -34,7 +34,7 @@ verdict() {
 # Build every level to GDS, and the SRAM views that power reads
 step power-views make power-views
 step walker-build make walker-views FLOW_THREADS=$threads
-step top-build make top-final
+step top-build make top-eco
 
 # Run the command at each level, the walker first
 step walker-signoff verdict signoff/twe_walker.toml

@@ -18,6 +18,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 40 \
   -macro_clustering_max_diameter 40 -macro_clustering_size 8 -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leaf nets over 50 um of wire gave clock edges of 60 to 80 ps at TT on the
+# routed top, and those within 50 um at most 41 ps.
+export CLOCK_MAX_WIRE = 50
+# The routed top read setup 38 ps below the global route's estimate on paths
+# through the crossing repeaters, so repair after the tree and after global
+# routing aims that far above zero.
+export SETUP_SLACK_MARGIN = 20
 # The clock step's estimate read hold within 15.4 ps of sign-off for 99% of
 # the endpoints within 50 ps on the previous routed top (make
 # top-hold-estimate). A margin of 25 ps, the worst endpoint's figure, ran the
@@ -38,6 +45,9 @@ export TRUNK_DELAY_SPAN = 25.0
 export WALKER_CLOCK_SPAN = $(TOP_WALKER_VIEWS)/twe_walker_clock_span.txt
 
 # Routing
+# Sign-off read slews up to 2% over the limit on nets that repair had left
+# just below it, so repair after global routing aims 10% below it.
+export SLEW_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_post.tcl
 
 # Fill without decaps, which can break spacing to routed wires

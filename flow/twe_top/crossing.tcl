@@ -1,7 +1,7 @@
 # East walker crossings
 
 # The flow sources this inside a procedure, and the procedures below share these.
-global repeater channel_x channel_y exit_x west_left south_top north_bottom crossing_count
+global repeater channel_x channel_y exit_x west_left west_right south_top north_bottom crossing_count
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -59,18 +59,25 @@ set strips [list \
   [list $west_left $walker_top $die_right $die_top] \
   [list $west_left $die_bottom $die_right $walker_bottom] \
   [list $east_right $die_bottom $die_right $die_top]]
+# The step runs again after scan stitching, so strips that stand are kept.
+set standing {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend standing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set obstructions 0
 foreach layer_name {M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $layer_name]
   foreach strip $strips {
     lassign $strip x1 y1 x2 y2
     if {$x2 - $x1 <= 0.0 || $y2 - $y1 <= 0.0} continue
-    odb::dbObstruction_create $block $layer [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
-      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    set box [list [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    if {[lsearch -exact $standing [list $layer_name {*}$box]] >= 0} continue
+    odb::dbObstruction_create $block $layer {*}$box
     incr obstructions
   }
 }
-utl::info FLW 961 "crossing: $obstructions routing obstructions on the edge strips"
+utl::info FLW 961 "crossing: $obstructions new routing obstructions on the edge strips"
 
 # Find the centre of an instance pin in microns
 proc terminal_xy {iterm} {
@@ -93,7 +100,13 @@ proc path_point {distance group_y} {
 }
 
 # Place a repeater in front of a list of loads: returns the repeater
+# Numbering continues after the repeaters of an earlier run of the step.
 set ::crossing_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^crossing_([0-9]+)$} [$inst getName] -> index]} {
+    set ::crossing_count [expr {max($::crossing_count, $index + 1)}]
+  }
+}
 proc drive_loads {loads source x y} {
   set block [ord::get_db_block]
   set name crossing_$::crossing_count
@@ -138,12 +151,87 @@ proc path_start {x y} {
   return [expr {min($run, max(0.0, $x - $::exit_x))}]
 }
 
+# Tell whether a pin stands on the east side
+proc east_pin {iterm} {
+  return [expr {[lindex [terminal_xy $iterm] 0] > $::west_right}]
+}
+
+# Bring split gates back to their loads
+# A gate beside an east walker whose output goes only to the band's side,
+# and which takes inputs from the band's side, crosses the channels twice
+# (a reset gated with a walker output, 38 ps short at sign-off). It moves to
+# the middle of its loads when that leaves fewer crossings.
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential] || [string match crossing_* [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ni {PLACED}} continue
+  set outputs {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $outputs] != 1 || ![east_pin [lindex $outputs 0]]} continue
+  set output_net [[lindex $outputs 0] getNet]
+  if {[llength [$output_net getBTerms]] > 0} continue
+  set loads {}
+  set east_loads 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lappend loads $iterm
+    incr east_loads [east_pin $iterm]
+  }
+  if {[llength $loads] == 0 || $east_loads > 0} continue
+  set west_inputs 0
+  set east_inputs 0
+  foreach iterm $inputs {
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver ne "NULL"} {
+      incr [expr {[east_pin $driver] ? "east_inputs" : "west_inputs"}]
+    } elseif {[llength [$net getBTerms]] > 0} {
+      incr west_inputs
+    }
+  }
+  if {$east_inputs >= $west_inputs + 1} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [terminal_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $loads]}]] \
+    [ord::microns_to_dbu [expr {$sum_y / [llength $loads]}]]
+  utl::info FLW 963 "crossing: [$inst getName] moved to its loads, $west_inputs band inputs, $east_inputs east"
+  incr moved
+}
+utl::info FLW 964 "crossing: $moved split gates moved to the band's side"
+
 # Collect the nets between the band and the east column
+# Nets that already carry repeaters are left as they are.
 # A pin east of the vertical channel's west edge is on the east side, and
 # ports and everything west of it on the band's side.
 set crossings {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [clock_net $net]} continue
+  set repeated 0
+  foreach iterm [$net getITerms] {
+    if {[string match crossing_* [[$iterm getInst] getName]]} {
+      set repeated 1
+    }
+  }
+  if {$repeated} continue
   set driver NULL
   set driver_east 0
   set west_loads {}

@@ -11,6 +11,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
+# Buffer the long leaf wires
+# The tree builder left leaves of 30 registers spread over 80 to 120 um,
+# whose far pins broke the 60 ps clock slew limit.
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+estimate_parasitics -placement
+
 # Legalize the tree
 # The tree builder can leave a buffer over a walker, up to 90 um from the
 # nearest row, where the flow's limit of 27 um fails, so the limit here is

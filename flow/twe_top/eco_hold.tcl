@@ -1,4 +1,4 @@
-# Top hold ECO
+# Top timing ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -10,21 +10,30 @@ set step $::env(ECO_HOLD_STEP)
 # Read sign-off's slack of each endpoint, worst over the modes and corners
 set hold [dict create]
 set setup [dict create]
+set port_hold [dict create]
 set tables [glob -nocomplain $::env(ECO_SIGNOFF_TIMING)/*/*/sta.tsv]
 if {[llength $tables] == 0} {
-  utl::error FLW 940 "hold ECO: no sign-off timing in $::env(ECO_SIGNOFF_TIMING)"
+  utl::error FLW 940 "timing ECO: no sign-off timing in $::env(ECO_SIGNOFF_TIMING)"
 }
 foreach table $tables {
   set stream [open $table]
   set rows 0
   while {[gets $stream line] >= 0} {
     set fields [split $line "\t"]
-    if {[lindex $fields 0] ne "slack" || [lindex $fields 2] ni {setup hold}} continue
+    if {[lindex $fields 0] ne "slack"} continue
     lassign [lrange $fields 4 5] slack endpoint
     if {![string is double -strict $slack]} {
-      utl::error FLW 941 "hold ECO: unreadable line in $table: $line"
+      utl::error FLW 941 "timing ECO: unreadable line in $table: $line"
     }
-    set table_name [expr {[lindex $fields 2] eq "hold" ? "hold" : "setup"}]
+
+    # Sort the check into setup, register hold and port hold
+    # Setup repair takes register, latch and output paths alike.
+    switch -- [lindex $fields 2] {
+      setup - {latch setup} - {output setup} { set table_name setup }
+      hold { set table_name hold }
+      {output hold} { set table_name port_hold }
+      default { utl::error FLW 939 "timing ECO: unknown check in $table: $line" }
+    }
     set ps [expr {1000.0 * $slack}]
     if {![dict exists [set $table_name] $endpoint] || $ps < [dict get [set $table_name] $endpoint]} {
       dict set $table_name $endpoint $ps
@@ -33,7 +42,7 @@ foreach table $tables {
   }
   close $stream
   if {$rows == 0} {
-    utl::error FLW 942 "hold ECO: no slack rows in $table"
+    utl::error FLW 942 "timing ECO: no slack rows in $table"
   }
 }
 
@@ -56,8 +65,47 @@ proc find_load {name} {
   return [sta::sta_to_db_pin $pin]
 }
 
+# Report port hold misses, which the ECO leaves alone
+dict for {endpoint slack} $port_hold {
+  if {$slack < 0.0} {
+    utl::warn FLW 938 [format "timing ECO: output %s misses hold by %.1f ps and is not repaired" $endpoint $slack]
+  }
+}
+
+# List the setup misses
+set setup_misses 0
+dict for {endpoint slack} $setup {
+  if {$slack < 0.0} {
+    incr setup_misses
+  }
+}
+utl::info FLW 952 "timing ECO: $setup_misses endpoints miss setup in the sign-off tables"
+
+# Find SRAM clock pins on leaves that also clock registers
+# The clock step hung both stage SRAMs on one leaf of 30 registers, whose far
+# registers then saw clock edges of up to 72 ps against 60 ps.
+set shared_leaves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "twe_walker"} continue
+  set clock_pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    dict lappend shared_leaves [$net getName] $clock_pin
+  }
+}
+
 # Take out the fillers and start incremental routing
-if {[llength $misses] > 0} {
+set changed {}
+set editing [expr {[llength $misses] > 0 || $setup_misses > 0 || $::env(ECO_REPAIR_DESIGN) || [dict size $shared_leaves] > 0}]
+if {$editing} {
   remove_fillers
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
@@ -65,6 +113,74 @@ if {[llength $misses] > 0} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   }
   global_route -start_incremental
+}
+
+# Give those SRAM clock pins a leaf buffer of their own
+# The new buffer is a twin of the leaf buffer on the same input net, so the
+# SRAMs keep their clock arrival.
+set clock_added {}
+set clock_touched {}
+dict for {name pins} $shared_leaves {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set leaf [$driver getInst]
+  set leaf_input NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      set leaf_input $iterm
+    }
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] eco_sram_clk_[llength $clock_added]]
+  set twin_net [odb::dbNet_create $block eco_sram_clk_[llength $clock_added]_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [$leaf_input getNet]
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $twin_net
+    set box [$pin getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lassign [[$leaf getBBox] xMin] leaf_x
+  set leaf_y [[$leaf getBBox] yMin]
+  $twin setLocation [expr {($leaf_x + $sum_x / [llength $pins]) / 2}] [expr {($leaf_y + $sum_y / [llength $pins]) / 2}]
+  $twin setPlacementStatus PLACED
+  lappend clock_added $twin
+  lappend clock_touched $net [$leaf_input getNet]
+  utl::info FLW 937 "timing ECO: [llength $pins] SRAM clock pins moved from [$leaf getName] to [$twin getName]"
+}
+
+# Repair slew and setup on sign-off's own extraction
+# Every cell that the repairs add or resize is legalized below, and the
+# nets on its pins are routed again.
+if {$setup_misses > 0 || $::env(ECO_REPAIR_DESIGN)} {
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set spef $::env(ECO_SIGNOFF_PARASITICS)/$file
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+  }
+  if {$setup_misses > 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  utl::info FLW 953 "timing ECO: repair added or resized [llength $changed] cells"
 }
 
 # Put a chain of delay buffers in front of each missing endpoint
@@ -106,11 +222,21 @@ foreach miss $misses {
   utl::info FLW 946 [format "hold ECO: %s at %.1f ps gets %d buffers" $endpoint $slack $count]
 }
 
-# Legalize the new buffers with every other cell held in place
-if {[llength $added] > 0} {
+# Legalize the new and resized cells with every other cell held in place
+set moving [concat $added $changed $clock_added]
+lappend touched {*}$clock_touched
+if {[llength $moving] > 0} {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -121,23 +247,71 @@ if {[llength $added] > 0} {
   }
   check_placement -verbose
 
-  # Route the changed nets again
+  # Route the changed nets again, with those whose pins lost access before
+  set stream [open $::env(ECO_ROUTE_PINS)]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set split [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL" || [$inst findITerm [string range $line [expr {$split + 1}] end]] eq "NULL"} {
+      utl::error FLW 936 "timing ECO: no pin $line"
+    }
+    lappend touched [[$inst findITerm [string range $line [expr {$split + 1}] end]] getNet]
+  }
+  close $stream
   foreach net $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+  # Route, and take out the wires of nets whose pins lose access
+  # The router can stop on a pin of a net that the ECO did not touch
+  # (DRT-1231). That net is routed again with the new ones.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    # The error carries only its number, so the pin is read from the log.
+    set log_text ""
+    set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    if {[file exists $log_file]} {
+      set stream [open $log_file]
+      set log_text [read $stream]
+      close $stream
+    }
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $log_text]
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![string match *DRT-1231* $message] || [llength $found] == 0} {
+      utl::error FLW 949 "timing ECO: detailed route stopped: $message"
+    }
+    set pin_name [lindex $found end]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 950 "timing ECO: no instance for $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    utl::warn FLW 951 "timing ECO: $pin_name has no access point, net [$net getName] is routed again"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
   set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $report]]
   close $report
   if {$violations > 0} {
-    utl::error FLW 947 "hold ECO: detailed route left $violations violations"
+    utl::error FLW 947 "timing ECO: detailed route left $violations violations"
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
+} elseif {$editing} {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
-utl::info FLW 948 "hold ECO: [llength $added] buffers of $::env(ECO_HOLD_BUFFER) on [llength $touched] endpoints"
+utl::info FLW 948 "timing ECO: [llength $added] hold buffers of $::env(ECO_HOLD_BUFFER) on [llength $misses] endpoints, [llength $changed] cells from setup repair"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -56,7 +56,12 @@ set ::env(SCAN_OUT_PORTS) [lmap bit {16 17 18 19} {string cat "scan_out\[$bit\]"
 set ::env(SCAN_SYNC_FIRST) {*sync_stage1* *sync.q$*}
 source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
-# Legalize the port buffers and lockup latches
+# Repeat the new chain nets that cross to the east walkers
+# Stitching by location joins registers on both sides of the channels, and
+# those nets were made after the placement step's crossings.
+source $::env(PROJECT_DIR)/flow/twe_top/crossing.tcl
+
+# Legalize the port buffers, lockup latches and repeaters
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

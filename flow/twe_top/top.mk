@@ -57,7 +57,7 @@ top_backend = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) TOP_WALKER_VIEWS=$(TOP_BACKEND_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(1)
 TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) $(TOP_ROOT)/flow/twe_top/backend.mk $(TOP_BACKEND_VIEWS)/twe_walker.lef \
   $(TOP_BACKEND_VIEWS)/twe_walker_slow.lib $(TOP_BACKEND_VIEWS)/twe_walker_fast.lib
-TOP_SCAN_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/scan.tcl \
+TOP_SCAN_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/scan.tcl $(TOP_ROOT)/flow/twe_top/crossing.tcl \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_stitch.tcl stage_end.tcl stage_report.tcl)
 TOP_CTS_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/constraints/twe_top.sdc $(TOP_BACKEND_VIEWS)/twe_walker_clock_span.txt \
   $(addprefix $(TOP_ROOT)/flow/twe_top/,cts.tcl cts_pre.tcl cts_post.tcl) $(TOP_ROOT)/flow/common/clock_report.tcl
@@ -190,17 +190,17 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
 	$(call top_backend,do-finish)
 	$(call top_backend,do-gds)
 
-# Hold ECO on the routed top
-# Sign-off times the routed database first, with its own extraction, and
-# every endpoint that it finds below ECO_HOLD_TARGET gets delay buffers in
-# a copy of the database (flow variant eco), which is routed incrementally
-# and finished again. With no miss, the copy is the routed database
-# unchanged. Its first trial rerouted the whole top and stopped (DRT-1231),
-# so sign-off still reads the base variant.
+# Timing ECO on the routed top
+# Sign-off times the routed database first, with its own extraction. In a
+# copy of the database (flow variant eco), setup is repaired on that
+# extraction where sign-off misses it, every endpoint below ECO_HOLD_TARGET
+# gets delay buffers, and the changed nets are routed incrementally and
+# finished again. With no miss, the copy is the routed database unchanged.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/twe_top/eco
 TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff_pre/twe_top
-TOP_ECO_SETTINGS = ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_TARGET=3.0 ECO_HOLD_STEP=8.0 ECO_HOLD_SETUP_COST=30.0
-TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) $(TOP_ROOT)/flow/twe_top/eco_hold.tcl $(TOP_ROOT)/signoff/twe_top.toml \
+TOP_ECO_SETTINGS = ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_TARGET=3.0 ECO_HOLD_STEP=8.0 ECO_HOLD_SETUP_COST=30.0 ECO_ROUTE_ATTEMPTS=4 ECO_ROUTE_PINS=$(TOP_ROOT)/flow/twe_top/eco_route_pins.txt \
+  ECO_SETUP_MARGIN=10.0 ECO_REPAIR_DESIGN=1 ECO_SIGNOFF_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics
+TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) $(TOP_ROOT)/flow/twe_top/eco_hold.tcl $(TOP_ROOT)/flow/twe_top/eco_route_pins.txt $(TOP_ROOT)/signoff/twe_top.toml \
   $(TOP_ROOT)/constraints/twe_top.sdc
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
@@ -209,10 +209,10 @@ $(TOP_STAMPS)/eco: FORCE
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	@echo "top: sign-off timing of the routed database"
-	cd $(TOP_ROOT) && signoff run signoff/twe_top.toml --only slack --out $(TOP_ECO_SIGNOFF) -j $(TOP_CORES) \
+	cd $(TOP_ROOT) && signoff run signoff/twe_top.toml -D top_final=$(TOP_RESULTS) --only slack --out $(TOP_ECO_SIGNOFF) -j $(TOP_CORES) \
 	  | tail -n 5 || true
 	ls $(TOP_ECO_SIGNOFF)/timing/*/*/sta.tsv
-	@echo "top: hold ECO"
+	@echo "top: timing ECO"
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/eco $(TOP_WORK)/logs/asap7/twe_top/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route.odb

@@ -16,19 +16,18 @@ its March memory test. The block has 43 SRAM macros.
 The design is not yet signed off as a whole. The walker, built from the
 frozen RTL, passes every check of the sign-off command (`SIGNOFF PASS
 twe_walker: 28 passed`, `runs/walker_route_3.rst`, run again on the
-configuration of this commit with the outline goal). The top is routed to
-GDS and its sign-off leaves slack, clock slew and data slew open, each listed
-in `signoff/pending` with its figure. The best top for timing is still
-`runs/top_route_2.rst` (setup +20.5 ps, one shift hold miss of 3.0 ps). The
-build of this commit, `runs/top_route_3.rst`, plans the nets to the east
-walkers through the channels with repeaters, which cut the pins over the
-data slew limit from 90 to 16, but it misses setup by 37.9 ps and hold by
-20.2 ps, and 17 clock pins reach 80.4 ps. The hold ECO stage exists
-(`make top-eco`) but its first trial did not route clean. No `make signoff`
-from a fresh clone has been run at this commit. `runs/README.rst` records
-the runs. The RTL is frozen at commit `4469ed9` (`runs/rtl_freeze.rst`).
-After the freeze, an RTL change needs a reason from a report, a review or a
-failing test.
+configuration of this commit with the outline goal). The top of this
+commit's build, `runs/top_route_4.rst`, is routed to GDS with no data slew
+over the limit and hold met everywhere. Before its timing ECO, sign-off
+found one setup miss (the output `scan_out[4]` behind walker 1, -17.4 ps)
+and 18 clock pins of one leaf over the slew limit (71.6 ps); flat timing
+misses on the same output only. The timing ECO (`make top-eco`) repairs
+setup and slew on sign-off's own extraction, moves the SRAM clock pins off
+that leaf and buffers the hold endpoints under 3 ps; what is still open
+stands in `signoff/pending` with its figure. No `make signoff` from a fresh
+clone has been run at this commit. `runs/README.rst` records the runs. The
+RTL is frozen at commit `4469ed9` (`runs/rtl_freeze.rst`). After the freeze,
+an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -40,8 +39,12 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 | Core clock, walker, setup WNS, routed | 1.0 GHz | +3.4 ps | `runs/walker_route_3.rst`, sign-off |
 | Hold, walker, routed | 0 ps | +6.4 ps | same run |
 | History: walker setup WNS after placement | 1.0 GHz | +1.3 ps (ideal clocks) | `runs/walker_place_2.rst` |
-| Core clock, top, setup WNS, routed | 1.0 GHz | +20.5 ps; hold +0.9 ps in func, -3.0 ps in shift (miss) | `runs/top_route_2.rst`, sign-off |
-| Core clock, top, this commit's build | 1.0 GHz | -37.9 ps setup, -20.2 ps hold at FF (misses); 16 pins over the data slew limit, 17 clock pins up to 80.4 ps | `runs/top_route_3.rst`, sign-off, commit of this record |
+| Core clock, top, setup WNS, routed | 1.0 GHz | -17.4 ps on the output `scan_out[4]` (miss), at least +6.0 ps on every register path | `runs/top_route_4.rst`, sign-off before the timing ECO, this commit's build |
+| Hold, top, routed | 0 ps | +2.1 ps | same run |
+| Data slew, top | 320 ps | no pin over | same build, sign-off's electrical check |
+| Clock pin slew, top | 60 ps at TT | 71.6 ps, 18 pins of one leaf (miss) | same build, sign-off's clocks check |
+| Flat timing of the hierarchy | 0 ps | -15.5 ps at SS in func on `scan_out[4]` (miss); hold +0.5 ps at FF | `scripts/flat_timing.tcl`, every session, on the same build's sign-off netlists and parasitics before the ECO |
+| History: top setup and hold, routed | 1.0 GHz | +20.5 ps; -3.0 ps hold in shift; then -37.9 ps and -20.2 ps | `runs/top_route_2.rst`, `runs/top_route_3.rst` |
 | History: hold at FF after placement | 0 ps | +1.1 ps walker, +1.4 ps top (ideal clocks) | same runs |
 | Throughput, 256 trees of mean depth 4 | 256 cycles per document | 255.81 | bench `+test=workload` |
 | Throughput, forest testing one feature bank | 256 | 255.62 | bench `+test=bank0` |
@@ -53,8 +56,8 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 | Block outline | 1.6:1 | 424.224 x 265.14 um, 1.600:1 | `runs/top_floorplan.rst` |
 | Channels between partitions | 12 um | 11.988 um and 11.832 um | `runs/top_floorplan.rst` |
 | SLVT share | 25% | 3.08% walker, 2.38% top, 2.98% block | `make slvt-share`, `runs/top_route_2.rst` |
-| Insertion delay | 595 ps | 536.8 ps; inside a walker about 242 ps | `make clock-tree`, `runs/top_route_2.rst` |
-| Skew | 80 ps per partition, 100 ps block | 49.1 ps in each walker; 75.1 ps across the block | same |
+| Insertion delay | 595 ps | 554.4 ps; inside a walker 241.7 ps | `scripts/clock_tree.tcl` on `runs/top_route_4.rst` before its ECO (536.8 ps on `runs/top_route_2.rst`) |
+| Skew | 80 ps per partition, 100 ps block | 49.1 ps in each walker; 90.9 ps across the block | same (75.1 ps across the block on `runs/top_route_2.rst`) |
 | Static IR drop at virus power, walker share | 0.6% per rail | 0.328% VDD, 0.347% VSS | `runs/walker_route_3.rst`, sign-off |
 | Static IR drop at virus power, top share | 1.8% per rail | 1.489% VDD, 1.007% VSS | `runs/top_route_2.rst`, sign-off |
 | Power, virus run at SS | (estimate) | 23.45 mW walker, 102.39 mW block | sign-off power checks |
@@ -80,7 +83,7 @@ beside them.
 | `make ir-hotspots`, `make ir-maps` | hot spots and drop maps of each level from its last sign-off run (`IR_AFTER` adds a second set on the same scale) |
 | `make views`, `make views-check` | the hand-off views of each level in `build/handoff`, and their read-back check |
 | `make top-hold-estimate` | the flow's hold estimate of the routed top against the last sign-off run |
-| `make top-eco` | the hold ECO on the routed top (its first trial did not route clean) |
+| `make top-eco` | the timing ECO on the routed top: sign-off's timing, then setup, slew, SRAM clock and hold repair and a new route |
 | `make signoff` | every level to GDS, the sign-off command at each level, then the project's scripts (hours) |
 
 The tools are those installed on the machine: Yosys with its slang front end,
