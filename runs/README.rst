@@ -48,7 +48,9 @@ scan chains, `top_floorplan`_ the top's outline, and `bench_mutants`_ the
 bench's coverage and mutants. ``signoff.csv`` holds the figures of the last
 recorded sign-off run.
 
-``twe_walker_routed.png`` and ``twe_top_routed.png`` show the routed levels.
+``twe_walker_routed.png`` and ``twe_top_routed.png`` show the routed levels,
+and ``top_crossings_route_2.png`` to ``top_crossings_route_4.png`` the nets
+that cross to the east walkers in each build.
 ``ir_twe_walker_VDD_first.png`` and ``ir_twe_walker_VSS_first.png`` are the
 walker's drop maps from the virus run before its hot spot was cleared,
 ``ir_twe_walker_VDD.png`` and ``ir_twe_walker_VSS.png`` those after, and

@@ -52,6 +52,14 @@ holds 26,155 cells (3,673 um2 without fill): 4,039 hold buffers, 889 clock
 trunk and delay buffers, 1,115 crossing repeaters. The clock step's tree
 repair put 30 buffers on 14 leaf nets.
 
+``make top-crossing-report`` (flow parasitics, worst over the flow's
+corners) finds 26 nets of over 60 um across the west edge of the vertical
+channel, with a worst slew of 97.7 ps and a worst wire delay of 27.9 ps
+(``place4104/A``), against 43 nets, 512 ps and 169 ps on `top_route_3`_ and
+206 nets, 809 ps and 263 ps on `top_route_2`_. ``top_crossings_route_4.png``
+shows them: every one is a repeater step in the horizontal channel next to
+the vertical one, and none runs along a die edge.
+
 Sign-off of the routed database
 -------------------------------
 
