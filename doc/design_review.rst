@@ -278,9 +278,9 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
        edge 17.4 ps after its budget of 30% of the period in func at SS: 433 ps
        inside the walker and 455 ps across the channels and the band.
      - medium
-     - Open. The ECO's resizing gained about 11 ps on the flow's timing and
-       found no buffer that helps. What is left is the route itself: the
-       east walkers' scan pins sit far from the test pins on the west edge.
+     - The timing ECO resized five cells on sign-off's extraction and routed
+       the top again; sign-off then read +18.7 ps. The route stays long,
+       because the east walkers' scan pins sit far from the test pins.
      - top_route_4, sign-off's slack check
    * - 28
      - The ECO's detailed route, in a session of its own, takes up every net

@@ -24,11 +24,11 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `top_route_2`_                 GDS, sign-off  20.5     0.0      -3.0     0        0     3,622.3
 `top_cts_3`_                   clock tree     -109.6   -291.7   n/a      n/a      n/a   3,286.1
 `top_route_3`_                 GDS, sign-off  -37.9    n/a      -20.2    0        n/a   n/a
-`top_route_4`_                 GDS, sign-off  -17.4    -17.4    2.1      0        n/a   3,673.0
+`top_route_4`_                 GDS, sign-off  18.7     0.0      3.8      0        0     3,674.0
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner; those of
-`top_route_4`_ come from its timing run before the timing ECO. The top's
+`top_route_4`_ come from its run after the timing ECO. The top's
 hold misses are in shift mode. Its functional hold was +0.6 ps in the first
 build and +0.9 ps in the second.
 The first and third clock steps of the top stopped in hold repair, and their

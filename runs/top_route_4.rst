@@ -134,7 +134,25 @@ The error that reaches the script carries only its number, so the stage did
 not find the pin and stopped instead of routing that net again. It now reads
 the pin from its log, and ``flow/twe_top/eco_route_pins.txt`` lists the pins
 that lost access in an earlier run, whose nets are routed again with the
-ECO's own from the start. The third start carries that pin.
+ECO's own from the start. The third start carries that pin. It routed clean in 66 minutes (758
+violations after the first pass, none after the fourth) and finished at
+23:10.
+
+Sign-off after the ECO
+----------------------
+
+The whole run on the ECO's database (``signoff run signoff/twe_top.toml -j
+11 --record``) passed every check, DRC in 2,600 s::
+
+    figures: ... power_mw=102.74 period_ns=1 setup_slack_ns=0.01869 hold_slack_ns=0.003819
+    SIGNOFF PASS twe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +18.7 ps, on ``scan_out[4]`` itself (-17.4 ps before), hold +3.8 ps
+at FF, and the worst clock pin slew 37.0 ps at TT. The flow had read
+``scan_out[4]`` at -15.5 ps after its resizing; the new route of the whole
+top gave the rest, which the record cannot split further. Flat timing on the
+same files passes every session: setup +3.4 ps at SS in func, hold +0.2 ps
+at FF in func and +6.4 ps in shift.
 
 .. _walker_route_3: walker_route_3.rst
 .. _top_route_3: top_route_3.rst

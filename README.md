@@ -13,21 +13,14 @@ its March memory test. The block has 43 SRAM macros.
 
 <img src="runs/twe_top_routed.png" width="520" alt="twe_top routed, with the band of the top's logic on the west edge and the four walkers">
 
-The design is not yet signed off as a whole. The walker, built from the
-frozen RTL, passes every check of the sign-off command (`SIGNOFF PASS
-twe_walker: 28 passed`, `runs/walker_route_3.rst`, run again on the
-configuration of this commit with the outline goal). The top of this
-commit's build, `runs/top_route_4.rst`, is routed to GDS with no data slew
-over the limit and hold met everywhere. Before its timing ECO, sign-off
-found one setup miss (the output `scan_out[4]` behind walker 1, -17.4 ps)
-and 18 clock pins of one leaf over the slew limit (71.6 ps); flat timing
-misses on the same output only. The timing ECO (`make top-eco`) repairs
-setup and slew on sign-off's own extraction, moves the SRAM clock pins off
-that leaf and buffers the hold endpoints under 3 ps; what is still open
-stands in `signoff/pending` with its figure. No `make signoff` from a fresh
-clone has been run at this commit. `runs/README.rst` records the runs. The
-RTL is frozen at commit `4469ed9` (`runs/rtl_freeze.rst`). After the freeze,
-an RTL change needs a reason from a report, a review or a failing test.
+Both levels pass the sign-off command on this commit's configuration: the
+walker with `SIGNOFF PASS twe_walker: 28 passed` (`runs/walker_route_3.rst`)
+and the top, after its timing ECO, with `SIGNOFF PASS twe_top: 29 passed`
+(`runs/top_route_4.rst`: setup +18.7 ps, hold +3.8 ps, DRC and LVS clean).
+Flat timing of the hierarchy passes in every session. What is still open is
+one `make signoff` from a fresh clone at one commit, listed in
+`signoff/pending`. `runs/README.rst` records the runs. The RTL is frozen at
+commit `4469ed9` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -39,11 +32,11 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 | Core clock, walker, setup WNS, routed | 1.0 GHz | +3.4 ps | `runs/walker_route_3.rst`, sign-off |
 | Hold, walker, routed | 0 ps | +6.4 ps | same run |
 | History: walker setup WNS after placement | 1.0 GHz | +1.3 ps (ideal clocks) | `runs/walker_place_2.rst` |
-| Core clock, top, setup WNS, routed | 1.0 GHz | -17.4 ps on the output `scan_out[4]` (miss), at least +6.0 ps on every register path | `runs/top_route_4.rst`, sign-off before the timing ECO, this commit's build |
-| Hold, top, routed | 0 ps | +2.1 ps | same run |
+| Core clock, top, setup WNS, routed | 1.0 GHz | +18.7 ps (-17.4 ps on `scan_out[4]` before the timing ECO) | `runs/top_route_4.rst`, sign-off after the ECO, this commit's build |
+| Hold, top, routed | 0 ps | +3.8 ps | same run |
 | Data slew, top | 320 ps | no pin over | same build, sign-off's electrical check |
-| Clock pin slew, top | 60 ps at TT | 71.6 ps, 18 pins of one leaf (miss) | same build, sign-off's clocks check |
-| Flat timing of the hierarchy | 0 ps | -15.5 ps at SS in func on `scan_out[4]` (miss); hold +0.5 ps at FF | `scripts/flat_timing.tcl`, every session, on the same build's sign-off netlists and parasitics before the ECO |
+| Clock pin slew, top | 60 ps at TT | 37.0 ps (71.6 ps before the ECO) | same run |
+| Flat timing of the hierarchy | 0 ps | setup +3.4 ps at SS, hold +0.2 ps at FF | `scripts/flat_timing.tcl`, every session, on the sign-off netlists and parasitics after the ECO |
 | History: top setup and hold, routed | 1.0 GHz | +20.5 ps; -3.0 ps hold in shift; then -37.9 ps and -20.2 ps | `runs/top_route_2.rst`, `runs/top_route_3.rst` |
 | History: hold at FF after placement | 0 ps | +1.1 ps walker, +1.4 ps top (ideal clocks) | same runs |
 | Throughput, 256 trees of mean depth 4 | 256 cycles per document | 255.81 | bench `+test=workload` |
