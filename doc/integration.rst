@@ -10,8 +10,8 @@ onto an M8 and M9 mesh that covers the whole block. Inside, four ``twe_walker``
 partitions stand in a 2 by 2 array and the logic of the top fills a band along
 the west edge.
 
-The walker passes its own sign-off run. The top is routed to GDS but is not
-yet signed off, and what is still open stands in `Open items`_. Every slack,
+The walker and the top pass their sign-off runs, and what is still open
+stands in `Open items`_. Every slack,
 power and drop figure below rests on the typical-only SRAM views of the kit
 and is therefore an estimate.
 
@@ -633,41 +633,12 @@ were doubled between neighbouring banks (`walker_route_2`_).
 Open items
 ----------
 
-The design is not yet signed off at the top. The walker passes its whole
-sign-off run (``SIGNOFF PASS twe_walker: 28 passed``, `walker_route_3`_ run
-again on the present configuration). The top of `top_route_4`_ meets hold
-everywhere and has no data slew over the limit. Each item that is still
-open stands in the pending list of the sign-off folder, with the figures
-below, measured before the top's timing ECO.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 56 20
-
-   * - Item
-     - Figure
-     - Run
-   * - setup slack of the top
-     - -17.4 ps output setup at SS in func from ``u_walker1/scan_out[0]`` to
-       ``scan_out[4]``, the only setup miss. The route from walker 1 to the
-       port near the south end of the west edge takes 455 ps.
-     - `top_route_4`_
-   * - clock pin slew of the top
-     - 18 of 4,581 register clock pins over 60 ps at TT, worst 71.6 ps, all
-       on the leaf that also drives both stage SRAMs; the timing ECO moves
-       the SRAM clock pins onto a leaf buffer of their own
-     - `top_route_4`_
-   * - flat timing
-     - -15.5 ps at SS in func on the same path to ``scan_out[4]``; every
-       other session passes
-     - `top_route_4`_
-   * - one ``make signoff`` from a fresh checkout
-     - not run at one commit
-     - none
-
-The test outputs are timed against 30% of the period in both modes. In
-scan shift every path has at least 890 ps of setup slack in flat timing at
-SS. These figures are estimates.
+Both levels pass the sign-off command on the present configuration: the
+walker in `walker_route_3`_ (``SIGNOFF PASS twe_walker: 28 passed``) and the
+top after its timing ECO in `top_route_4`_ (``SIGNOFF PASS twe_top: 29
+passed``, setup +18.7 ps, hold +3.8 ps). Flat timing passes every session.
+One item stays open: a single ``make signoff`` from a fresh checkout at one
+commit has not been run. These figures are estimates.
 
 .. _top_floorplan: ../runs/top_floorplan.rst
 .. _walker_outline: ../runs/walker_outline.rst
