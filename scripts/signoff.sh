@@ -3,7 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
-threads=${FLOW_THREADS:-8}
+rm -f build/signoff_logs/*.status
+threads=${FLOW_THREADS:-14}
+top_cores=${TOP_CORES:-12}
 passed=0
 failed=0
 failures=""
@@ -16,10 +18,12 @@ step() {
   echo "signoff: $name: $*"
   if "$@" > "build/signoff_logs/$name.log" 2>&1; then
     passed=$((passed + 1))
+    echo passed > "build/signoff_logs/$name.status"
     echo "signoff: $name passed in $(( $(date +%s) - start )) s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
+    echo FAILED > "build/signoff_logs/$name.status"
     tail -n 30 "build/signoff_logs/$name.log"
     echo "signoff: $name FAILED in $(( $(date +%s) - start )) s"
   fi
@@ -32,12 +36,19 @@ verdict() {
 }
 
 # Build every level to GDS, and the SRAM views that power reads
+# The walker's sign-off needs nothing of the top, so it runs on its own
+# cores while the top is built; its step is counted once the top is built.
 step power-views make power-views
 step walker-build make walker-views FLOW_THREADS=$threads
-step top-build make top-eco
+walker_cores=$(( $(nproc) > top_cores + 2 ? $(nproc) - top_cores : 2 ))
+step walker-signoff verdict signoff/twe_walker.toml -j "$walker_cores" &
+walker_pid=$!
+step top-build make top-eco TOP_CORES=$top_cores
+wait "$walker_pid" || true
+walker_status=$(tail -n 1 build/signoff_logs/walker-signoff.status 2>/dev/null || echo FAILED)
+if [ "$walker_status" = passed ]; then passed=$((passed + 1)); else failed=$((failed + 1)); failures="$failures walker-signoff"; fi
 
-# Run the command at each level, the walker first
-step walker-signoff verdict signoff/twe_walker.toml
+# Run the command at the top
 step top-signoff verdict signoff/twe_top.toml
 
 # Run the project's own scripts on the routed levels
