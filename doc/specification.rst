@@ -695,6 +695,15 @@ mesh, so those points are hot spots of the top when they pass the bar.
 ``make ir-hotspots`` lists them, and with a second set of tables gives each
 one's drop before and after a change.
 
+The top's mesh is completed by a supply ECO on the routed top (``make
+top-ir``). Each rail gets a second M8 strap between its straps, at 4.5 um
+(VDD) and 9.5 um (VSS) in each 10 um, with vias down to the M7 straps and the
+walkers' M7 pins and up to M9. Each bump column gets an M9 strap 10 um to
+either side, with vias to every M8 strap of its rail, so that M9 carries a
+strap every 5 um. M8 takes at most 2 um of width, so straps are added beside
+the old ones rather than widened. No signal runs on M8 or M9, so the ECO
+moves no cell and no signal wire.
+
 Power is analysed at SS with the activity of the virus run. Each macro draws
 1.2 mW when accessed and 0.05 mW idle. The fakeram views of the kit state
 1.345 pJ on each clock edge whatever the access, about 2.8 mW a macro with

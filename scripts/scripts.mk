@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # Databases of each level, newest stage first
 SCRIPTS_WALKER_RESULTS = build/flow/twe_walker/results/asap7/twe_walker/base
-SCRIPTS_TOP_RESULTS = build/flow_top/results/asap7/twe_top/eco
+SCRIPTS_TOP_RESULTS = build/flow_top/results/asap7/twe_top/ir
 scripts_newest = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(1)/$(stage).odb)))
 SCRIPTS_WALKER_ODB ?= $(call scripts_newest,$(SCRIPTS_WALKER_RESULTS))
 SCRIPTS_TOP_ODB ?= $(call scripts_newest,$(SCRIPTS_TOP_RESULTS))
@@ -265,3 +265,33 @@ ir-hotspots-negative:
 	@$(call ir_negative_case,columns,FAIL no column)
 	@$(call ir_negative_case,line,FAIL line 3 .* does not parse)
 	@echo "ir-hotspots-negative: both spoiled tables were refused"
+
+# Trial grid on a routed level, judged by the sign-off command's power and drop checks
+# make ir-trial IR_TRIAL_LEVEL=twe_walker IR_TRIAL_PDN=FILE IR_TRIAL_NAME=NAME
+# The trial database keeps its signal wires under the new grid, so only the
+# power and ir checks are run on it, and the run is no sign-off.
+IR_TRIAL_LEVEL ?= twe_walker
+IR_TRIAL_NAME ?= trial
+IR_TRIAL_PDN ?= flow/$(IR_TRIAL_LEVEL)/pdn.tcl
+IR_TRIAL_RESULTS_twe_walker = $(SCRIPTS_WALKER_RESULTS)
+IR_TRIAL_RESULTS_twe_top = $(SCRIPTS_TOP_RESULTS)
+IR_TRIAL_VAR_twe_walker = walker_final
+IR_TRIAL_VAR_twe_top = top_final
+IR_TRIAL_CONFIG_twe_walker = flow/twe_walker/config.mk
+IR_TRIAL_CONFIG_twe_top = flow/twe_top/config.mk
+IR_TRIAL = $(SCRIPTS_BUILD)/ir_trial/$(IR_TRIAL_LEVEL)/$(IR_TRIAL_NAME)
+ir_trial_setting = $(shell sed -n 's/^export $(1) *= *//p' $(IR_TRIAL_CONFIG_$(IR_TRIAL_LEVEL)))
+
+.PHONY: ir-trial
+ir-trial:
+	rm -rf $(IR_TRIAL)
+	mkdir -p $(IR_TRIAL)/results
+	ln -s $(abspath $(IR_TRIAL_RESULTS_$(IR_TRIAL_LEVEL))/6_final.gds) $(IR_TRIAL)/results/6_final.gds
+	TRIAL_ODB_IN=$(IR_TRIAL_RESULTS_$(IR_TRIAL_LEVEL))/6_final.odb TRIAL_ODB_OUT=$(IR_TRIAL)/results/6_final.odb \
+	  TRIAL_PDN=$(IR_TRIAL_PDN) MACRO_HALO=$(call ir_trial_setting,MACRO_HALO) \
+	  BANK_CHANNEL_MAX=$(call ir_trial_setting,BANK_CHANNEL_MAX) \
+	  $(SCRIPTS_OPENROAD) scripts/ir_trial.tcl > $(IR_TRIAL)/grid.log 2>&1 || { tail -n 20 $(IR_TRIAL)/grid.log; exit 1; }
+	grep "^ir_trial" $(IR_TRIAL)/grid.log
+	signoff run signoff/$(IR_TRIAL_LEVEL).toml -D $(IR_TRIAL_VAR_$(IR_TRIAL_LEVEL))=$(IR_TRIAL)/results \
+	  --only power,ir --out $(IR_TRIAL)/signoff -j $(SCRIPTS_THREADS) | tail -n 8
+	ls $(IR_TRIAL)/signoff/ir/VDD.voltage.csv $(IR_TRIAL)/signoff/ir/VSS.voltage.csv

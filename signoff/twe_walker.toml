@@ -3,11 +3,12 @@ design = "designs/twe_walker.json"
 
 [vars]
 power_run = "test=virus"
+walker_final = "build/flow/twe_walker/results/asap7/twe_walker/base"
 
 [files]
 synth = "build/flow/twe_walker/results/asap7/twe_walker/base/1_2_yosys.v"
-odb = "build/flow/twe_walker/results/asap7/twe_walker/base/6_final.odb"
-gds = "build/flow/twe_walker/results/asap7/twe_walker/base/6_final.gds"
+odb = "$walker_final/6_final.odb"
+gds = "$walker_final/6_final.gds"
 
 # Port budgets
 # Every walker port is driven and sampled by a register in the top's channel,

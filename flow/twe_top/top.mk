@@ -67,7 +67,7 @@ TOP_FINAL_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/final_pre.tc
 TOP_SCAN_CHAINS = $(TOP_RESULTS)/scan_chains.tsv
 
 .PHONY: top-walker-views top-synth-blackbox top-synth top-floorplan top-place top-picture top-picture-routed top-clean
-.PHONY: top-scan top-cts top-grt top-route top-final top-eco top-report
+.PHONY: top-scan top-cts top-grt top-route top-final top-eco top-ir top-report
 
 # Walker abstract
 top-walker-views: $(TOP_WALKER_VIEWS)/twe_walker.lef
@@ -224,6 +224,29 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	$(call top_backend,do-finish FLOW_VARIANT=eco)
 	$(call top_backend,do-gds FLOW_VARIANT=eco)
 
+# Supply ECO on the routed top
+# The grid is built again with the added straps of ir_grid.tcl on the top
+# after its timing ECO, in flow variant ir. Cells and signal wires stay as
+# they are, so the timing of the timing ECO holds.
+TOP_IR_RESULTS = $(TOP_WORK)/results/asap7/twe_top/ir
+TOP_IR_INPUTS = $(TOP_FINAL_INPUTS) $(addprefix $(TOP_ROOT)/flow/twe_top/,pdn.tcl ir_eco.tcl ir_grid.tcl)
+top-ir: $(TOP_IR_RESULTS)/6_final.gds
+
+$(TOP_STAMPS)/ir: FORCE
+	@$(call stamp,$@,$(TOP_IR_INPUTS))
+
+$(TOP_IR_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/ir
+	@echo "top: supply ECO"
+	rm -rf $(TOP_IR_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/ir $(TOP_WORK)/logs/asap7/twe_top/ir
+	mkdir -p $(TOP_IR_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/ir
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_IR_RESULTS)/5_route.odb
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/1_2_yosys.v $(TOP_IR_RESULTS)/
+	cp -r $(TOP_WORK)/objects/asap7/twe_top/eco/. $(TOP_WORK)/objects/asap7/twe_top/ir/
+	$(call top_backend,run FLOW_VARIANT=ir RUN_SCRIPT=$(TOP_ROOT)/flow/twe_top/ir_eco.tcl RUN_LOG_NAME_STEM=5_5_supply_eco)
+	@echo "top: final database and GDS after the supply ECO"
+	$(call top_backend,do-finish FLOW_VARIANT=ir)
+	$(call top_backend,do-gds FLOW_VARIANT=ir)
+
 # Print the summary of each stage from its log
 top-report:
 	@for step in 3_7_scan 4_1_cts 5_1_grt; do \
@@ -260,6 +283,12 @@ top-hold-estimate: $(TOP_RESULTS)/6_final.gds
 	$(call top_backend,run RUN_SCRIPT=$(TOP_ROOT)/flow/twe_top/hold_estimate.tcl RUN_LOG_NAME_STEM=hold_estimate \
 	  HOLD_SIGNOFF_TIMING=$(TOP_HOLD_SIGNOFF) HOLD_WINDOW=$(TOP_HOLD_WINDOW) \
 	  HOLD_ESTIMATE_REPORT=$(TOP_WORK)/reports/hold_estimate.tsv)
+
+# Hold and clock delay buffers of the final top, by group
+.PHONY: top-buffer-report
+top-buffer-report: $(TOP_IR_RESULTS)/6_final.gds
+	BUFFER_ODB=$(TOP_IR_RESULTS)/6_final.odb openroad -no_init -no_splash -threads 1 -exit \
+	  $(TOP_ROOT)/flow/twe_top/buffer_report.tcl | grep "^BUFFERS\|^HOLD\|^TRUNK"
 
 # Worst slew and wire delay on the nets that cross to the east column
 .PHONY: top-crossing-report
