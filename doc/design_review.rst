@@ -289,3 +289,34 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
      - None in the flow. The ECO runs once, with every repair in one pass, at
        the build's thread count.
      - top_hold_eco_2, top_route_4
+   * - 29
+     - Four in five of the top's hold buffers (3,125 of 3,844) sit on scan
+       shift links. The chains are stitched by location before the tree, and
+       2,209 of the 3,103 links between clock leaves took buffers, while no
+       link inside one leaf did.
+     - low
+     - None yet. Ordering each run of flops by leaf after the tree halved the
+       buffers of the clock step (3,806 to 1,835), but the band's east edge at
+       the horizontal channel then overflowed in global route, and with the
+       runs cut there the corner's nets detoured and missed setup. The
+       channel mouth needs room first.
+     - top_cts_4
+   * - 30
+     - Each walker's supply point in the top's virus drop map lay above half
+       the top's share (8.2 to 9.4 mV on VDD, up to 6.4 mV on VSS, against
+       5.67 mV): the top's M8 mesh had one strap of each rail every 10 um and
+       M9 straps only under the bump columns, 35 um apart for a rail.
+     - medium
+     - The supply ECO adds a second M8 strap of each rail and M9 straps 10 um
+       either side of each bump column, with their vias. The worst VDD point
+       fell to 6.44 mV, and two of the six hot spots stay (walkers 1 and 0).
+       The added metal cost the path to ``scan_out[4]`` 2.9 ps of setup.
+     - top_ir_1, sign-off's ir and slack checks
+   * - 31
+     - pdngen run again on the routed top leaves out a via wherever a signal
+       wire stands in its way (110 on VDD alone), and VSS fell into pieces.
+       A widened M8 strap is refused, since M8 takes at most 2 um.
+     - low
+     - The supply ECO adds straps and copies of the grid's own vias with odb,
+       and leaves the rest of the grid as it is.
+     - top_ir_1, sign-off's grid and drc checks

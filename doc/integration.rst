@@ -231,11 +231,12 @@ be analysed again with your pad positions.
      - Use
    * - M9
      - V
-     - 2.0 wide, three straps 5 apart, 50 a rail
-     - under the bump columns, the supply pins of the block
+     - 2.0 wide, a strap every 5, five of a rail then five of the other
+     - three under each bump column and one 10 um to either side, the supply
+       pins of the block
    * - M8
      - H
-     - 1.6, 3.4, 10.0
+     - 1.6 wide, two straps of each rail in every 10, 0.9 apart
      - mesh over the whole block, joins the walkers' M7 pins
    * - M7
      - V
@@ -252,7 +253,8 @@ be analysed again with your pad positions.
 
 The M9 straps run the full height of the block, from y = 0.531 to 264.609 um.
 The strap pitch gives VDD one more strap at x = 420 um, which has no bump
-above it. Inside each walker, M5 and M6 straps lie over the window, rotator
+above it. The second M8 strap of each rail and the M9 straps beside the bump
+columns are added by the supply ECO on the routed top (`top_ir_1`_). Inside each walker, M5 and M6 straps lie over the window, rotator
 and comparators, and M7 straps form the walker's supply pins (Walrus-TWE
 specification, section "Power grid and IR drop").
 
@@ -273,19 +275,19 @@ and drop but no current, so the currents below are derived from the power at
      - Run
    * - Power of the block
      - none
-     - 102.39 mW
+     - 102.74 mW
      -
-     - `top_route_2`_
+     - `closure_1`_
    * - Current of the block, derived
      - none
-     - 162.5 mA
-     - 162.5 mA
-     - from `top_route_2`_
+     - 163.1 mA
+     - 163.1 mA
+     - from `closure_1`_
    * - Current at 1.25 times virus power, derived
      - none
-     - 203 mA
-     - 203 mA
-     - from `top_route_2`_
+     - 203.9 mA
+     - 203.9 mA
+     - from `closure_1`_
    * - Power of one walker, and its current derived
      - none
      - 23.45 mW, 37.2 mA
@@ -293,31 +295,30 @@ and drop but no current, so the currents below are derived from the power at
      - `walker_route_3`_
    * - Drop, top share
      - 1.8%
-     - 1.489%
-     - 1.007%
-     - `top_route_2`_
+     - 1.022%
+     - 0.721%
+     - `top_ir_1`_
    * - Drop, walker share
      - 0.6%
      - 0.328%
      - 0.347%
-     - `walker_route_3`_
+     - `closure_1`_
    * - Drop of both levels, summed
      - 2.4%
-     - 1.817%
-     - 1.354%
+     - 1.350%
+     - 1.068%
      - both runs
    * - Drop at 1.25 times virus power
      - 3%
-     - 2.27%
-     - 1.69%
+     - 1.688%
+     - 1.335%
      - both runs
 
 The power of the virus run counts 1.15 mW for each accessed macro on top of
 an idle 0.05 mW, because the kit's SRAM views do not model access power. The
-top's worst VDD point in `top_route_1`_ was at the supply pins of walker 1,
-where that walker's current enters the top's mesh. The sign-off run of
-`top_route_3`_ passed its drop check, but its record keeps no drop figures,
-so the table stays with `top_route_2`_.
+top's worst VDD point is at the supply pins of walker 1, where that
+walker's current enters the top's mesh, and two hot spots stay there and at
+walker 0 (6.44 and 5.99 mV against 5.67 mV, half the top's share).
 
 
 Clock
@@ -340,20 +341,20 @@ register, inside the walkers as well.
      - Run
    * - Insertion delay, pin to the latest register
      - 595 ps
-     - 554.4 ps
-     - `top_route_4`_
+     - 555.0 ps
+     - `top_ir_1`_
    * - Skew across the block
      - 100 ps
-     - 90.9 ps
-     - `top_route_4`_
+     - 96.3 ps
+     - `top_ir_1`_
    * - Skew in each walker
      - 80 ps
-     - 49.1 ps
-     - `top_route_4`_
+     - 49.0 to 49.1 ps
+     - `top_ir_1`_
    * - Registers of the top
      - none
-     - 463.5 to 553.7 ps
-     - `top_route_4`_
+     - 458.8 to 554.2 ps
+     - `top_ir_1`_
    * - Walker registers after the walker clock pin
      - 250 ps
      - 177.9 to 224.4 ps
@@ -367,9 +368,9 @@ register, inside the walkers as well.
      - 32.5 ps
      - `top_route_2`_
 
-The figures of `top_route_4`_ were measured on its routed database before its
-timing ECO, which adds two clock buffers for the SRAMs and no delay on the
-register tree. The mean arrival and the port register skew are those of
+The figures of `top_ir_1`_ were measured by ``make clock-tree`` on the final
+top, after the timing ECO, whose twin leaf buffers for the SRAM clock pins
+took block skew from 90.9 to 96.4 ps, and after the supply ECO. The mean arrival and the port register skew are those of
 `top_route_2`_, the last build for which they were recorded. ``cfg_clk`` enters on the west edge at
 y = 49.5 um, and a chain of 13 delay buffers brings the mean arrival of its
 registers to within 1.1 ps of the ``clk`` registers (the clock step of
@@ -612,34 +613,50 @@ and with ``IR_AFTER`` set it draws a before and an after map on one scale.
    * - Maps
      - State
      - Run
-   * - ``ir_twe_walker_VDD_first.png``, ``ir_twe_walker_VSS_first.png``
-     - walker, before its hot spot was cleared
-     - `walker_route_1`_
-   * - ``ir_twe_walker_VDD.png``, ``ir_twe_walker_VSS.png``
-     - walker, after
-     - `walker_route_3`_
-   * - ``ir_twe_top_VDD_first.png``, ``ir_twe_top_VSS_first.png``
-     - top, first build
-     - `top_route_1`_
-   * - ``ir_twe_top_VDD.png``, ``ir_twe_top_VSS.png``
-     - top, second build
-     - `top_route_2`_
+   * - ``ir_twe_walker_VDD_before.png``, ``ir_twe_walker_VSS_before.png`` and
+       the same ``_after``
+     - walker, which the supply ECO left unchanged
+     - `closure_1`_
+   * - ``ir_twe_top_VDD_before.png``, ``ir_twe_top_VSS_before.png``
+     - top after its timing ECO, before the supply ECO
+     - `closure_1`_
+   * - ``ir_twe_top_VDD_after.png``, ``ir_twe_top_VSS_after.png``
+     - top after the supply ECO
+     - `top_ir_1`_
+   * - ``ir_twe_walker_VDD_first.png``, ``ir_twe_top_VDD_first.png`` and the
+       maps without a suffix
+     - earlier builds
+     - `walker_route_1`_ to `walker_route_3`_, `top_route_1`_, `top_route_2`_
 
-The walker's worst point moved from a clock leaf between a feature bank and a
-node bank, at 4.43 mV, to 2.5 mV at a register tree buffer once its M5 straps
-were doubled between neighbouring banks (`walker_route_2`_).
+Each map marks the worst point and every hot spot of `top_ir_1`_, on one
+scale per level. The walker's worst point moved from a clock leaf between a
+feature bank and a node bank, at 4.43 mV, to 2.5 mV at a register tree
+buffer once its M5 straps were doubled between neighbouring banks
+(`walker_route_2`_), and it has no hot spot.
 
 
 Open items
 ----------
 
-Both levels pass the sign-off command on the present configuration: the
-walker in `walker_route_3`_ (``SIGNOFF PASS twe_walker: 28 passed``) and the
-top after its timing ECO in `top_route_4`_ (``SIGNOFF PASS twe_top: 29
-passed``, setup +18.7 ps, hold +3.8 ps). Flat timing passes every session.
-One item stays open: a single ``make signoff`` from a fresh checkout at one
-commit has not been run. These figures are estimates.
+Both levels pass the sign-off command. One ``make signoff`` from a fresh
+checkout of commit ``66cf18e`` passed every step (`closure_1`_), and the top
+after its supply ECO passed again (`top_ir_1`_, ``SIGNOFF PASS twe_top: 30
+passed``, setup +15.8 ps, hold +3.9 ps). These items stay open:
 
+- two VDD hot spots of the top, at the supply points of walkers 1 and 0
+  (6.44 and 5.99 mV against 5.67 mV), within the top's share of 1.8%
+- the supply ECO cost the path from walker 1's ``scan_out[0]`` to
+  ``scan_out[4]`` 2.9 ps of setup at SS (+18.7 to +15.8 ps)
+- the top keeps 3,844 hold buffers, 3,125 of them on scan shift links
+  (`top_cts_4`_)
+- no fresh-checkout ``make signoff`` has yet included the supply ECO stage,
+  and release 1.0 has not been run
+
+These figures are estimates.
+
+.. _closure_1: ../runs/closure_1.rst
+.. _top_ir_1: ../runs/top_ir_1.rst
+.. _top_cts_4: ../runs/top_cts_4.rst
 .. _top_floorplan: ../runs/top_floorplan.rst
 .. _walker_outline: ../runs/walker_outline.rst
 .. _walker_scan_1: ../runs/walker_scan_1.rst

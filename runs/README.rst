@@ -25,6 +25,10 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `top_cts_3`_                   clock tree     -109.6   -291.7   n/a      n/a      n/a   3,286.1
 `top_route_3`_                 GDS, sign-off  -37.9    n/a      -20.2    0        n/a   n/a
 `top_route_4`_                 GDS, sign-off  18.7     0.0      3.8      0        0     3,674.0
+`closure_1`_, walker           GDS, sign-off  3.4      0.0      6.4      0        0     5,387.5
+`closure_1`_, top              GDS, sign-off  18.7     0.0      3.8      0        0     3,674.0
+`top_cts_4`_                   global route   -55.7    -91.7    14.6     0        n/a   3,754.4
+`top_ir_1`_                    GDS, sign-off  15.8     0.0      3.9      0        0     3,674.0
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner; those of
@@ -35,6 +39,14 @@ The first and third clock steps of the top stopped in hold repair, and their
 figures are those of the flow's report before the repair (for the third, after
 placement). In the second, every failing
 endpoint is a scan enable pin, which sign-off holds at 0 in functional mode.
+
+`closure_1`_ is the run of ``make signoff`` from a fresh clone, which rebuilt
+both levels and passed every step, and repeated `walker_route_3`_ and
+`top_route_4`_ exactly. `top_ir_1`_ records the virus drop hot spots, the grid
+trials and the top's supply ECO on that build, with the drop maps before and
+after (``ir_twe_walker_VDD_before.png`` to ``ir_twe_top_VSS_after.png``).
+`top_cts_4`_ records where the top's hold buffers sit and the trial of scan
+chains ordered by clock leaf, stopped at global route.
 
 `walker_outline`_ derives the walker's outline, macro rows, pins, grid and
 port budgets. `walker_threads`_ records the choice of ``THREADS``.
@@ -82,3 +94,6 @@ second build. The walker's maps and picture are those of `walker_route_3`_.
 .. _rtl_freeze: rtl_freeze.rst
 .. _top_floorplan: top_floorplan.rst
 .. _bench_mutants: bench_mutants.rst
+.. _closure_1: closure_1.rst
+.. _top_cts_4: top_cts_4.rst
+.. _top_ir_1: top_ir_1.rst
