@@ -12,7 +12,7 @@ VIEWS_MODES = func shift
 
 # Final databases
 VIEWS_WALKER_RESULTS ?= build/flow/twe_walker/results/asap7/twe_walker/base
-VIEWS_TOP_RESULTS ?= build/flow_top/results/asap7/twe_top/ir
+VIEWS_TOP_RESULTS ?= build/flow_top/results/asap7/twe_top/eco
 VIEWS_RESULTS_twe_walker = $(VIEWS_WALKER_RESULTS)
 VIEWS_RESULTS_twe_top = $(VIEWS_TOP_RESULTS)
 views_final = $(addprefix $(VIEWS_RESULTS_$(1))/6_final.,odb gds v spef sdc)

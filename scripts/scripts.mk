@@ -8,14 +8,14 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # Databases of each level, newest stage first
 SCRIPTS_WALKER_RESULTS = build/flow/twe_walker/results/asap7/twe_walker/base
-SCRIPTS_TOP_RESULTS = build/flow_top/results/asap7/twe_top/ir
+SCRIPTS_TOP_RESULTS = build/flow_top/results/asap7/twe_top/eco
 scripts_newest = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(1)/$(stage).odb)))
 SCRIPTS_WALKER_ODB ?= $(call scripts_newest,$(SCRIPTS_WALKER_RESULTS))
 SCRIPTS_TOP_ODB ?= $(call scripts_newest,$(SCRIPTS_TOP_RESULTS))
 
 .PHONY: ir-maps ir-maps-negative ir-hotspots ir-hotspots-negative scripts xcheck xcheck-negative power-views power-views-negative slvt-share slvt-share-negative \
   flat-views clock-tree clock-tree-negative flat-timing flat-timing-negative power-compare \
-  power-compare-negative scan-shift scan-shift-negative
+  power-compare-negative scan-shift scan-shift-negative strap-spacing strap-spacing-negative
 
 scripts: xcheck power-views slvt-share clock-tree flat-timing power-compare scan-shift
 
@@ -265,6 +265,27 @@ ir-hotspots-negative:
 	@$(call ir_negative_case,columns,FAIL no column)
 	@$(call ir_negative_case,line,FAIL line 3 .* does not parse)
 	@echo "ir-hotspots-negative: both spoiled tables were refused"
+
+# Spacing of the top's M8 and M9 supply straps (M8.S.8, M9.S.8)
+strap-spacing:
+	TOP_ODB=$(SCRIPTS_TOP_ODB) $(SCRIPTS_OPENROAD) scripts/strap_spacing.tcl
+
+# An M8 strap put 0.5 um beside a VDD strap must fail
+STRAP_NEGATIVE = $(SCRIPTS_BUILD)/strap_spacing_negative
+strap-spacing-negative:
+	mkdir -p $(STRAP_NEGATIVE)
+	printf '%s\n' 'read_db $(SCRIPTS_TOP_ODB)' 'set block [ord::get_db_block]' \
+	  'set net [$$block findNet VDD]' 'set box ""' \
+	  'foreach sbox [[lindex [$$net getSWires] 0] getWires] {' \
+	  '  if {![$$sbox isVia] && [[$$sbox getTechLayer] getName] eq "M8"} { set box $$sbox; break }' \
+	  '}' \
+	  'odb::dbSBox_create [lindex [$$net getSWires] 0] [$$box getTechLayer] [$$box xMin] [expr {[$$box yMax] + 500}] [$$box xMax] [expr {[$$box yMax] + 700}] STRIPE' \
+	  'write_db $(STRAP_NEGATIVE)/spoiled.odb' | $(SCRIPTS_OPENROAD) > $(STRAP_NEGATIVE)/spoil.log
+	@if TOP_ODB=$(STRAP_NEGATIVE)/spoiled.odb $(SCRIPTS_OPENROAD) scripts/strap_spacing.tcl > $(STRAP_NEGATIVE)/check.log; then \
+	  cat $(STRAP_NEGATIVE)/check.log; echo "strap-spacing-negative: the check passed a strap 0.5 um from another"; exit 1; fi
+	@grep "FAIL" $(STRAP_NEGATIVE)/check.log | head -n 3
+	@grep -q "stand 0.500 um apart" $(STRAP_NEGATIVE)/check.log
+	@echo "strap-spacing-negative: the check refused the spoiled grid"
 
 # Trial grid on a routed level, judged by the sign-off command's power and drop checks
 # make ir-trial IR_TRIAL_LEVEL=twe_walker IR_TRIAL_PDN=FILE IR_TRIAL_NAME=NAME

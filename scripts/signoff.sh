@@ -43,7 +43,7 @@ step walker-build make walker-views FLOW_THREADS=$threads
 walker_cores=$(( $(nproc) > top_cores + 2 ? $(nproc) - top_cores : 2 ))
 step walker-signoff verdict signoff/twe_walker.toml -j "$walker_cores" &
 walker_pid=$!
-step top-build make top-ir TOP_CORES=$top_cores
+step top-build make top-eco TOP_CORES=$top_cores
 wait "$walker_pid" || true
 walker_status=$(tail -n 1 build/signoff_logs/walker-signoff.status 2>/dev/null || echo FAILED)
 if [ "$walker_status" = passed ]; then passed=$((passed + 1)); else failed=$((failed + 1)); failures="$failures walker-signoff"; fi
@@ -52,7 +52,7 @@ if [ "$walker_status" = passed ]; then passed=$((passed + 1)); else failed=$((fa
 step top-signoff verdict signoff/twe_top.toml
 
 # Run the project's own scripts on the routed levels
-for script in xcheck slvt-share clock-tree flat-timing power-compare scan-shift ir-maps; do
+for script in xcheck slvt-share clock-tree flat-timing power-compare scan-shift ir-maps strap-spacing; do
   step "$script" make "$script"
 done
 

@@ -5,9 +5,9 @@ patience = 3
 [vars]
 power_run = "test=virus"
 walker_views = "build/flow/twe_walker/views"
-# The routed top after the timing and supply ECOs; the timing ECO's own run
-# reads the routed database before it with -D top_final=build/flow_top/results/asap7/twe_top/base
-top_final = "build/flow_top/results/asap7/twe_top/ir"
+# The routed top after the supply and timing ECOs; the timing ECO's own run
+# reads the top after its supply ECO with -D top_final=build/flow_top/results/asap7/twe_top/ir
+top_final = "build/flow_top/results/asap7/twe_top/eco"
 
 [files]
 synth = "build/flow_top/results/asap7/twe_top/base/1_2_yosys.v"

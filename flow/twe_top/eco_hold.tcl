@@ -73,13 +73,16 @@ dict for {endpoint slack} $port_hold {
 }
 
 # List the setup misses
+# An endpoint below ECO_SETUP_TARGET ps counts as a miss, so that the ECO can
+# win back what the supply ECO before it cost.
+set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 0.0}]
 set setup_misses 0
 dict for {endpoint slack} $setup {
-  if {$slack < 0.0} {
+  if {$slack < $setup_target} {
     incr setup_misses
   }
 }
-utl::info FLW 952 "timing ECO: $setup_misses endpoints miss setup in the sign-off tables"
+utl::info FLW 952 [format "timing ECO: %d endpoints below %.1f ps of setup in the sign-off tables" $setup_misses $setup_target]
 
 # Find SRAM clock pins on leaves that also clock registers
 # The clock step hung both stage SRAMs on one leaf of 30 registers, whose far

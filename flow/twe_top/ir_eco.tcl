@@ -2,7 +2,9 @@
 # Straps are added to the routed top's M8 and M9 mesh, with vias where they
 # cross the mesh, the top's M7 straps and the walkers' M7 supply pins. Signals
 # route to M7 at most, so no signal wire is near them, and the rest of the
-# grid, every cell and every wire stay as they are.
+# grid, every cell and every wire stay as they are. Every new strap keeps
+# 1 um from its neighbours on M8 and M9, the spacing of wide metal in the
+# kit's rules (M8.S.8, M9.S.8).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -61,17 +63,43 @@ proc overlap {a b} {
   list $x0 $y0 $x1 $y1
 }
 
-# Place a copy of a via at the centre of each crossing that it fits exactly
-proc add_vias {swire via new others} {
-  set via_box [$via getBBox]
-  set width [expr {[$via_box xMax] - [$via_box xMin]}]
-  set height [expr {[$via_box yMax] - [$via_box yMin]}]
+# Return a via of the grid's kind that fits a crossing of the given size
+# The grid's via keeps its cut size, cut spacing and enclosures, and takes as
+# many rows and columns of cuts as the crossing holds. Each size is made once.
+proc fit_via {base width height} {
+  set params [$base getViaParams]
+  set cut_x [$params getXCutSize]
+  set cut_y [$params getYCutSize]
+  set space_x [$params getXCutSpacing]
+  set space_y [$params getYCutSpacing]
+  set enclosure_x [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+  set enclosure_y [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+  set columns [expr {($width - 2 * $enclosure_x + $space_x) / ($cut_x + $space_x)}]
+  set rows [expr {($height - 2 * $enclosure_y + $space_y) / ($cut_y + $space_y)}]
+  if {$columns < 1 || $rows < 1} {
+    return NULL
+  }
+  set name "[$base getName]_fit_${columns}_${rows}"
+  set via [$::block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $::block $name]
+    $via setViaGenerateRule [$base getViaGenerateRule]
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    $via setViaParams $params
+  }
+  return $via
+}
+
+# Place a via at the centre of each crossing of a new strap with others
+proc add_vias {swire base new others} {
   set count 0
   foreach other $others {
     set crossing [overlap $new $other]
     if {$crossing eq ""} continue
     lassign $crossing x0 y0 x1 y1
-    if {$x1 - $x0 != $width || $y1 - $y0 != $height} continue
+    set via [fit_via $base [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    if {$via eq "NULL"} continue
     odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
     incr count
   }
@@ -82,6 +110,8 @@ proc add_vias {swire via new others} {
 set m8_added 0
 set m9_added 0
 set via_added 0
+set m9_walker_added 0
+set m9_dropped 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
@@ -121,9 +151,34 @@ foreach net_name {VDD VSS} {
   foreach box $m9_new {
     incr via_added [add_vias $swire $via8 $box [concat $m8_old $m8_new]]
   }
+
+  # Add the M9 straps over each walker, from its south to its north edge
+  # A strap that meets no M8 strap of its rail is taken out again.
+  set m9_layer [[ord::get_db_tech] findLayer M9]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "twe_walker"} continue
+    set walker [$inst getBBox]
+    foreach strap $::ir_m9_walker_straps {
+      lassign $strap strap_net low width
+      if {$strap_net ne $net_name} continue
+      set x0 [expr {round($low * $::dbu)}]
+      set x1 [expr {round(($low + $width) * $::dbu)}]
+      if {$x0 < [$walker xMin] || $x1 > [$walker xMax]} continue
+      set box [list $x0 [$walker yMin] $x1 [$walker yMax]]
+      set sbox [odb::dbSBox_create $swire $m9_layer {*}$box STRIPE]
+      set count [add_vias $swire $via8 $box [concat $m8_old $m8_new]]
+      if {$count == 0} {
+        odb::dbSBox_destroy $sbox
+        incr m9_dropped
+        continue
+      }
+      incr via_added $count
+      incr m9_walker_added
+    }
+  }
 }
-utl::info FLW 990 "supply ECO: $m8_added M8 straps, $m9_added M9 straps and $via_added vias added"
-if {$m8_added + $m9_added == 0 || $via_added == 0} {
+utl::info FLW 990 "supply ECO: $m8_added M8 straps, $m9_added M9 straps, $m9_walker_added M9 straps over the walkers ($m9_dropped left out without vias) and $via_added vias added"
+if {$m8_added + $m9_added == 0 || $m9_walker_added == 0 || $via_added == 0} {
   utl::error FLW 991 "supply ECO: nothing was added"
 }
 

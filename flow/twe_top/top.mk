@@ -190,44 +190,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
 	$(call top_backend,do-finish)
 	$(call top_backend,do-gds)
 
-# Timing ECO on the routed top
-# Sign-off times the routed database first, with its own extraction. In a
-# copy of the database (flow variant eco), setup is repaired on that
-# extraction where sign-off misses it, every endpoint below ECO_HOLD_TARGET
-# gets delay buffers, and the changed nets are routed incrementally and
-# finished again. With no miss, the copy is the routed database unchanged.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/twe_top/eco
-TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff_pre/twe_top
-TOP_ECO_SETTINGS = ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_TARGET=3.0 ECO_HOLD_STEP=8.0 ECO_HOLD_SETUP_COST=30.0 ECO_ROUTE_ATTEMPTS=4 ECO_ROUTE_PINS=$(TOP_ROOT)/flow/twe_top/eco_route_pins.txt \
-  ECO_SETUP_MARGIN=10.0 ECO_REPAIR_DESIGN=1 ECO_SIGNOFF_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics
-TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) $(TOP_ROOT)/flow/twe_top/eco_hold.tcl $(TOP_ROOT)/flow/twe_top/eco_route_pins.txt $(TOP_ROOT)/signoff/twe_top.toml \
-  $(TOP_ROOT)/constraints/twe_top.sdc
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-
-$(TOP_STAMPS)/eco: FORCE
-	@$(call stamp,$@,$(TOP_ECO_INPUTS))
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
-	@echo "top: sign-off timing of the routed database"
-	cd $(TOP_ROOT) && signoff run signoff/twe_top.toml -D top_final=$(TOP_RESULTS) --only slack --out $(TOP_ECO_SIGNOFF) -j $(TOP_CORES) \
-	  | tail -n 5 || true
-	ls $(TOP_ECO_SIGNOFF)/timing/*/*/sta.tsv
-	@echo "top: timing ECO"
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/eco $(TOP_WORK)/logs/asap7/twe_top/eco
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/eco
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
-	cp -r $(TOP_WORK)/objects/asap7/twe_top/base/. $(TOP_WORK)/objects/asap7/twe_top/eco/
-	$(call top_backend,run FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_ROOT)/flow/twe_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-	  ECO_SIGNOFF_TIMING=$(TOP_ECO_SIGNOFF)/timing $(TOP_ECO_SETTINGS))
-	@echo "top: final database and GDS after the ECO"
-	$(call top_backend,do-finish FLOW_VARIANT=eco)
-	$(call top_backend,do-gds FLOW_VARIANT=eco)
-
 # Supply ECO on the routed top
-# The grid is built again with the added straps of ir_grid.tcl on the top
-# after its timing ECO, in flow variant ir. Cells and signal wires stay as
-# they are, so the timing of the timing ECO holds.
+# The grid is completed with the added straps of ir_grid.tcl on the routed
+# top, in flow variant ir. Cells and signal wires stay as they are. It comes
+# before the timing ECO, so that the timing ECO reads sign-off's extraction
+# with the supply metal in place and wins back what its coupling costs.
 TOP_IR_RESULTS = $(TOP_WORK)/results/asap7/twe_top/ir
 TOP_IR_INPUTS = $(TOP_FINAL_INPUTS) $(addprefix $(TOP_ROOT)/flow/twe_top/,pdn.tcl ir_eco.tcl ir_grid.tcl)
 top-ir: $(TOP_IR_RESULTS)/6_final.gds
@@ -235,17 +202,53 @@ top-ir: $(TOP_IR_RESULTS)/6_final.gds
 $(TOP_STAMPS)/ir: FORCE
 	@$(call stamp,$@,$(TOP_IR_INPUTS))
 
-$(TOP_IR_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/ir
+$(TOP_IR_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/ir
 	@echo "top: supply ECO"
 	rm -rf $(TOP_IR_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/ir $(TOP_WORK)/logs/asap7/twe_top/ir
 	mkdir -p $(TOP_IR_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/ir
-	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_IR_RESULTS)/5_route.odb
-	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/1_2_yosys.v $(TOP_IR_RESULTS)/
-	cp -r $(TOP_WORK)/objects/asap7/twe_top/eco/. $(TOP_WORK)/objects/asap7/twe_top/ir/
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_IR_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_IR_RESULTS)/
+	cp -r $(TOP_WORK)/objects/asap7/twe_top/base/. $(TOP_WORK)/objects/asap7/twe_top/ir/
 	$(call top_backend,run FLOW_VARIANT=ir RUN_SCRIPT=$(TOP_ROOT)/flow/twe_top/ir_eco.tcl RUN_LOG_NAME_STEM=5_5_supply_eco)
 	@echo "top: final database and GDS after the supply ECO"
 	$(call top_backend,do-finish FLOW_VARIANT=ir)
 	$(call top_backend,do-gds FLOW_VARIANT=ir)
+
+# Timing ECO on the routed top
+# Sign-off times the top after its supply ECO first, with its own
+# extraction. In a copy of the database (flow variant eco), setup is
+# repaired on that extraction where sign-off has less than ECO_SETUP_TARGET
+# ps, every endpoint below ECO_HOLD_TARGET gets delay buffers, and the
+# changed nets are routed incrementally and finished again. The setup target
+# lies above the +18.7 ps that the top had before its supply metal
+# (runs/closure_1.rst), so that the supply ECO loses no setup.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/twe_top/eco
+TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff_pre/twe_top
+TOP_ECO_SETTINGS = ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_TARGET=3.0 ECO_HOLD_STEP=8.0 ECO_HOLD_SETUP_COST=30.0 ECO_ROUTE_ATTEMPTS=4 ECO_ROUTE_PINS=$(TOP_ROOT)/flow/twe_top/eco_route_pins.txt \
+  ECO_SETUP_TARGET=20.0 ECO_SETUP_MARGIN=25.0 ECO_REPAIR_DESIGN=1 ECO_SIGNOFF_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics
+TOP_ECO_INPUTS = $(TOP_IR_INPUTS) $(TOP_ROOT)/flow/twe_top/eco_hold.tcl $(TOP_ROOT)/flow/twe_top/eco_route_pins.txt $(TOP_ROOT)/signoff/twe_top.toml \
+  $(TOP_ROOT)/constraints/twe_top.sdc
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_STAMPS)/eco: FORCE
+	@$(call stamp,$@,$(TOP_ECO_INPUTS))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_IR_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
+	@echo "top: sign-off timing of the top after its supply ECO"
+	cd $(TOP_ROOT) && signoff run signoff/twe_top.toml -D top_final=$(TOP_IR_RESULTS) --only slack --out $(TOP_ECO_SIGNOFF) -j $(TOP_CORES) \
+	  | tail -n 5 || true
+	ls $(TOP_ECO_SIGNOFF)/timing/*/*/sta.tsv
+	@echo "top: timing ECO"
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/eco $(TOP_WORK)/logs/asap7/twe_top/eco
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/twe_top/eco
+	cp $(TOP_IR_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route.odb
+	cp $(TOP_IR_RESULTS)/5_route.sdc $(TOP_IR_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
+	cp -r $(TOP_WORK)/objects/asap7/twe_top/ir/. $(TOP_WORK)/objects/asap7/twe_top/eco/
+	$(call top_backend,run FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_ROOT)/flow/twe_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+	  ECO_SIGNOFF_TIMING=$(TOP_ECO_SIGNOFF)/timing $(TOP_ECO_SETTINGS))
+	@echo "top: final database and GDS after the ECO"
+	$(call top_backend,do-finish FLOW_VARIANT=eco)
+	$(call top_backend,do-gds FLOW_VARIANT=eco)
 
 # Print the summary of each stage from its log
 top-report:
