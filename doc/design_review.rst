@@ -320,3 +320,40 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
      - The supply ECO adds straps and copies of the grid's own vias with odb,
        and leaves the rest of the grid as it is.
      - top_ir_1, sign-off's grid and drc checks
+   * - 32
+     - The supply ECO's new M8 straps stood 0.64 um from the grid's, where
+       the kit's rule M8.S.8 wants 1 um between shapes with an edge over
+       1 um. Sign-off lists M8.S.8 among the rules that stock blocks break
+       and does not judge it, so the top passed with 52 such markers in the
+       windows that its deck ran on. The grid script's comment had the grid's
+       strap offsets wrong (2 and 7 um for 1.74 and 6.74 um).
+     - medium
+     - The new M8 straps stand in the middle of each 3.4 um gap at 1.36 um,
+       new M9 straps keep 1 um too, and each via is fitted to its crossing.
+       ``make strap-spacing`` measures every facing pair of supply shapes on
+       M8 and M9 and fails below 1 um; it failed on the first supply ECO's
+       top (52 pairs at 0.64 um) and refuses a strap put 0.5 um from another
+       (``make strap-spacing-negative``).
+     - top_ir_2, ``make strap-spacing``
+   * - 33
+     - The first supply ECO lowered the top's setup slack at SS in func from
+       +18.7 to +15.8 ps on ``scan_out[4]``, although that path's arrival
+       grew by only 0.44 ps. The port budgets are set against the register
+       whose clock arrival lies nearest the mean, and the mean moved by
+       0.58 ps, so that another register with an earlier capture edge
+       (2.4 ps) became the reference.
+     - low
+     - The timing ECO now follows the supply ECO and repairs setup wherever
+       sign-off has less than 20 ps. On the first supply ECO's top that gave
+       +19.9 ps, with three cells swapped to a faster flavour, one sized up
+       and two slew buffers.
+     - top_ir_2, sign-off's slack check
+   * - 34
+     - The timing ECO's search for SRAM clock pins that share a leaf with
+       registers counts the SRAMs themselves as registers, so a second run
+       on a database that it has already mended finds the SRAMs' own leaf
+       and stops with an error.
+     - low
+     - None. The flow runs the timing ECO once on each database; the trial
+       that ran it a second time left that search out.
+     - top_ir_2

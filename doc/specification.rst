@@ -696,13 +696,25 @@ mesh, so those points are hot spots of the top when they pass the bar.
 one's drop before and after a change.
 
 The top's mesh is completed by a supply ECO on the routed top (``make
-top-ir``). Each rail gets a second M8 strap between its straps, at 4.5 um
-(VDD) and 9.5 um (VSS) in each 10 um, with vias down to the M7 straps and the
-walkers' M7 pins and up to M9. Each bump column gets an M9 strap 10 um to
-either side, with vias to every M8 strap of its rail, so that M9 carries a
-strap every 5 um. M8 takes at most 2 um of width, so straps are added beside
-the old ones rather than widened. No signal runs on M8 or M9, so the ECO
-moves no cell and no signal wire.
+top-ir``), ahead of the timing ECO. The grid's M8 straps of 1.6 um stand every
+10 um for each rail, VSS from 1.74 um and VDD from 6.74 um, and leave gaps of
+3.4 um. Each gap gets a strap of 1.36 um in its middle, VDD at 4.36 um and VSS
+at 9.36 um in each 10 um, with vias down to the M7 straps and the walkers' M7
+pins and up to M9. Each bump column has three M9 straps of 2 um, 5 um apart,
+so that the groups of the two rails leave 13 um between them. Each 13 um gap
+takes four straps of 1.96 um: the outer two, of the rail on their side, over
+the whole die, and the inner two over the walkers only, both VDD, since VDD
+drops further than VSS at the walkers' supply points. Over the walkers, each
+3 um gap inside a group takes a strap of 0.96 um. Every new strap keeps 1 um
+from its neighbours, as the kit's rules M8.S.8 and M9.S.8 want for metal over
+1 um long (``make strap-spacing`` measures them, since sign-off does not judge
+those two rules). Each via is the grid's own kind with as many cuts as its
+crossing holds. M8 and M9 take at most 2 um of width, so straps are added
+beside the old ones rather than widened. No signal runs on M8 or M9, so the
+ECO moves no cell and no signal wire, but the added metal couples to the M7
+wires below it. The timing ECO then reads sign-off's timing of the top with
+this metal in place and repairs setup wherever sign-off has less than 20 ps,
+above the +18.7 ps that the top had without it.
 
 Power is analysed at SS with the activity of the virus run. Each macro draws
 1.2 mW when accessed and 0.05 mW idle. The fakeram views of the kit state

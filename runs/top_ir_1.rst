@@ -140,7 +140,9 @@ straps alone +15.8 ps. The new metal above the route's M6 and M7 wires adds
 coupling capacitance to them. Keeping the added M8 straps over the walkers
 only gave +15.6 ps as well. A next step is to keep the straps off the tracks
 of the nets of that path, or to size its repeaters in the timing ECO with the
-supply ECO's metal in place. The walker is unchanged, so its figures stay
+supply ECO's metal in place. (`top_ir_2`_ later found that coupling
+explains only 0.44 ps of it: the rest came from the choice of the register
+that the port budgets refer to.) The walker is unchanged, so its figures stay
 those of `closure_1`_ (setup +3.4 ps, hold +6.4 ps).
 
 Drop per level and the block
@@ -194,3 +196,4 @@ walker did not change.
 
 .. _closure_1: closure_1.rst
 .. _walker_route_2: walker_route_2.rst
+.. _top_ir_2: top_ir_2.rst
