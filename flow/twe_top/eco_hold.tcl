@@ -46,24 +46,42 @@ foreach table $tables {
   }
 }
 
-# List the endpoints below the target
-set misses {}
-dict for {endpoint slack} $hold {
-  if {$slack < $target} {
-    lappend misses [list $endpoint $slack]
-  }
-}
-utl::info FLW 943 [format "hold ECO: %d endpoints below %.1f ps in %d sign-off tables" \
-  [llength $misses] $target [llength $tables]]
-
 # Find a load pin by its sign-off name
 proc find_load {name} {
   set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+  if {[llength $pin] != 1} {
+    # A walker pin's bus bit is found by its plain name.
+    set pin [get_pins -quiet $name]
+  }
   if {[llength $pin] != 1} {
     return NULL
   }
   return [sta::sta_to_db_pin $pin]
 }
+
+# List the endpoints below the target
+# Hold checks on walker pins take ECO_HOLD_MACRO_MARGIN ps more. The flat
+# timing of the hierarchy read the link-to-walker paths 9.8 to 10.1 ps below
+# the top's sign-off on the walker's timing model, whose hold constraints are
+# single values (runs/closure_2.rst).
+set macro_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MACRO_MARGIN] ? $::env(ECO_HOLD_MACRO_MARGIN) : 0.0}]
+set misses {}
+set macro_misses 0
+dict for {endpoint slack} $hold {
+  set load [find_load $endpoint]
+  set goal $target
+  if {$load ne "NULL" && [[[$load getInst] getMaster] getName] eq "twe_walker"} {
+    set goal [expr {$target + $macro_margin}]
+  }
+  if {$slack < $goal} {
+    lappend misses [list $endpoint $slack $goal]
+    if {$goal > $target} {
+      incr macro_misses
+    }
+  }
+}
+utl::info FLW 943 [format "hold ECO: %d endpoints below %.1f ps in %d sign-off tables, %d of them walker pins below %.1f ps" \
+  [llength $misses] $target [llength $tables] $macro_misses [expr {$target + $macro_margin}]]
 
 # Report port hold misses, which the ECO leaves alone
 dict for {endpoint slack} $port_hold {
@@ -186,6 +204,82 @@ if {$setup_misses > 0 || $::env(ECO_REPAIR_DESIGN)} {
   utl::info FLW 953 "timing ECO: repair added or resized [llength $changed] cells"
 }
 
+# Take detours out of the setup misses' paths
+# A buffer or inverter that stands more than ECO_DETOUR_SLACK um outside the
+# box of its driver and its load lengthens the path by twice that distance.
+# On the worst path into each endpoint below the setup target, such a cell
+# moves to the middle of its driver and its load, from the start of the path
+# on. Crossing repeaters keep the places that the channels allow them.
+# Placement repair left two buffers of scan_out[4] 143 um east of the
+# crossing chain that they follow (runs/closure_2.rst).
+set moved {}
+proc pin_center {pin} {
+  if {[$pin is_top_level_port]} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$setup_misses > 0 && [env_var_exists_and_non_empty ECO_DETOUR_SLACK]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set slack_dbu [expr {round($::env(ECO_DETOUR_SLACK) * $dbu)}]
+  dict for {endpoint slack} $setup {
+    if {$slack >= $setup_target} continue
+    set end_pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $endpoint]]
+    if {[llength $end_pin] != 1} {
+      # A port's bus bit is found by its plain name.
+      set end_pin [get_ports -quiet $endpoint]
+    }
+    if {[llength $end_pin] != 1} {
+      utl::error FLW 976 "timing ECO: setup endpoint $endpoint is not in the database"
+    }
+    set ends [find_timing_paths -to $end_pin -path_delay max -group_path_count 1]
+    if {[llength $ends] == 0} continue
+    # The path's pins, from its start on, without its clock network
+    set data {}
+    foreach pin [lreverse [[[lindex $ends 0] path] pins]] {
+      if {![$pin is_top_level_port]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      }
+      lappend data $pin
+    }
+    # Stages are output pins of single-input cells between two path pins
+    for {set index 1} {$index + 2 < [llength $data]} {incr index} {
+      set input [lindex $data $index]
+      set output [lindex $data [expr {$index + 1}]]
+      if {[$input is_top_level_port] || [$output is_top_level_port]} continue
+      set inst [[sta::sta_to_db_pin $output] getInst]
+      if {[[sta::sta_to_db_pin $input] getInst] ne $inst} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match crossing_* [$inst getName]]} continue
+      set inputs 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+      }
+      if {$inputs != 1 || [llength [[[sta::sta_to_db_pin $output] getNet] getITerms]] + [llength [[[sta::sta_to_db_pin $output] getNet] getBTerms]] != 2} continue
+      lassign [pin_center [lindex $data [expr {$index - 1}]]] driver_x driver_y
+      lassign [pin_center [lindex $data [expr {$index + 2}]]] load_x load_y
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set out_x [expr {max(min($driver_x, $load_x) - $x, $x - max($driver_x, $load_x), 0)}]
+      set out_y [expr {max(min($driver_y, $load_y) - $y, $y - max($driver_y, $load_y), 0)}]
+      if {$out_x <= $slack_dbu && $out_y <= $slack_dbu} continue
+      set new_x [expr {($driver_x + $load_x) / 2 - ([$box xMax] - [$box xMin]) / 2}]
+      set new_y [expr {($driver_y + $load_y) / 2 - ([$box yMax] - [$box yMin]) / 2}]
+      utl::info FLW 977 [format "timing ECO: %s on the path into %s moves from (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um outside its driver and load" \
+        [$inst getName] $endpoint [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}] [expr {double(max($out_x, $out_y)) / $dbu}]]
+      $inst setLocation $new_x $new_y
+      $inst setPlacementStatus PLACED
+      lappend moved $inst
+    }
+  }
+  utl::info FLW 978 "timing ECO: [llength $moved] cells moved off detours"
+}
+
 # Put a chain of delay buffers in front of each missing endpoint
 # Each buffer gives at least ECO_HOLD_STEP ps at the fast corner. The chain
 # is cut short where sign-off's setup slack of the endpoint has no room for
@@ -193,14 +287,14 @@ if {$setup_misses > 0 || $::env(ECO_REPAIR_DESIGN)} {
 set added {}
 set touched {}
 foreach miss $misses {
-  lassign $miss endpoint slack
+  lassign $miss endpoint slack goal
   set load [find_load $endpoint]
   if {$load eq "NULL"} {
     utl::error FLW 944 "hold ECO: endpoint $endpoint is not in the database"
   }
-  set count [expr {int(ceil(($target - $slack) / $step))}]
+  set count [expr {int(ceil(($goal - $slack) / $step))}]
   set room [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 1e9}]
-  set allowed [expr {int(floor(($room - $target) / $::env(ECO_HOLD_SETUP_COST)))}]
+  set allowed [expr {int(floor(($room - $goal) / $::env(ECO_HOLD_SETUP_COST)))}]
   if {$allowed < $count} {
     utl::warn FLW 945 [format "hold ECO: %s needs %d buffers, setup slack %.1f ps allows %d" \
       $endpoint $count $room $allowed]
@@ -209,6 +303,11 @@ foreach miss $misses {
   set net [$load getNet]
   lappend touched $net
   set location [[$load getInst] getLocation]
+  if {[[[$load getInst] getMaster] isBlock]} {
+    # A walker pin's buffers start at the pin, not at the walker's origin.
+    set box [$load getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   for {set index 0} {$index < $count} {incr index} {
     set name eco_hold_[llength $added]
     set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -226,10 +325,10 @@ foreach miss $misses {
 }
 
 # Legalize the new and resized cells with every other cell held in place
-set moving [concat $added $changed $clock_added]
+set moving [concat $added $changed $clock_added $moved]
 lappend touched {*}$clock_touched
 if {[llength $moving] > 0} {
-  foreach inst $changed {
+  foreach inst [concat $changed $moved] {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
         lappend touched [$iterm getNet]

@@ -221,13 +221,19 @@ $(TOP_IR_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/ir
 # ps, every endpoint below ECO_HOLD_TARGET gets delay buffers, and the
 # changed nets are routed incrementally and finished again. The setup target
 # lies above the +18.7 ps that the top had before its supply metal
-# (runs/closure_1.rst), so that the supply ECO loses no setup.
+# (runs/closure_1.rst), so that the supply ECO loses no setup. Buffers on the
+# worst paths into those endpoints that stand more than ECO_DETOUR_SLACK um
+# outside their driver and load move between them. Hold on walker pins takes
+# ECO_HOLD_MACRO_MARGIN ps more, the 10.1 ps by which flat timing read the
+# link-to-walker paths below the walker's timing model, and 1.9 ps besides
+# (runs/closure_2.rst). This file is an input of the stage, for its settings.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/twe_top/eco
 TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff_pre/twe_top
 TOP_ECO_SETTINGS = ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_TARGET=3.0 ECO_HOLD_STEP=8.0 ECO_HOLD_SETUP_COST=30.0 ECO_ROUTE_ATTEMPTS=4 ECO_ROUTE_PINS=$(TOP_ROOT)/flow/twe_top/eco_route_pins.txt \
-  ECO_SETUP_TARGET=20.0 ECO_SETUP_MARGIN=25.0 ECO_REPAIR_DESIGN=1 ECO_SIGNOFF_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics
+  ECO_SETUP_TARGET=20.0 ECO_SETUP_MARGIN=25.0 ECO_REPAIR_DESIGN=1 ECO_SIGNOFF_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics \
+  ECO_DETOUR_SLACK=10.0 ECO_HOLD_MACRO_MARGIN=12.0
 TOP_ECO_INPUTS = $(TOP_IR_INPUTS) $(TOP_ROOT)/flow/twe_top/eco_hold.tcl $(TOP_ROOT)/flow/twe_top/eco_route_pins.txt $(TOP_ROOT)/signoff/twe_top.toml \
-  $(TOP_ROOT)/constraints/twe_top.sdc
+  $(TOP_ROOT)/constraints/twe_top.sdc $(TOP_ROOT)/flow/twe_top/top.mk
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/eco: FORCE
