@@ -346,8 +346,9 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
      - The timing ECO now follows the supply ECO and repairs setup wherever
        sign-off has less than 20 ps. On the first supply ECO's top that gave
        +19.9 ps, with three cells swapped to a faster flavour, one sized up
-       and two slew buffers.
-     - top_ir_2, sign-off's slack check
+       and two slew buffers. The fresh-clone run of that order gave +0.3 ps
+       on the same path (case 35).
+     - top_ir_2, closure_2, sign-off's slack check
    * - 34
      - The timing ECO's search for SRAM clock pins that share a leaf with
        registers counts the SRAMs themselves as registers, so a second run
@@ -357,3 +358,30 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
      - None. The flow runs the timing ECO once on each database; the trial
        that ran it a second time left that search out.
      - top_ir_2
+   * - 35
+     - The fresh-clone run with the timing ECO after the supply ECO left
+       ``scan_out[4]`` at +0.3 ps at SS in func, against +18.7 ps in the
+       first closure run, from a repair of the same kind. Placement repair
+       had left two buffers of that output 97 and 23 um outside the box of
+       their driver and load, so that its wire ran 143 um east along the
+       channel and back. The ECO's route drew that wire again, and the stage
+       after the crossing chain grew from 96 to 113 ps.
+     - medium
+     - The timing ECO moves each buffer or inverter on the worst path into an
+       endpoint below its setup target that stands more than 10 um outside
+       its driver and load to the middle of the two; crossing repeaters stay.
+     - closure_2, sign-off's slack check
+   * - 36
+     - Flat timing of the hierarchy missed hold at FF in func by 0.5 ps from
+       ``g_link[1]`` into walker 1 (``ld_data[20]``), where the top's sign-off
+       reads +9.4 ps on the walker's timing model. On each of the five
+       link-to-walker paths that flat timing lists, it reads 9.8 to 10.1 ps
+       less. For ``ld_data[20]`` the model holds 81.9 ps after the walker's
+       clock pin, and the flat netlist 91.8 ps (the register's clock 156.3 ps
+       after the pin, 66.5 ps of buffers, 2.0 ps of hold). The model's
+       constraints are single values; where the 9.9 ps come from was not
+       traced.
+     - medium
+     - The hold ECO aims 12 ps higher on walker pins (15 ps against 3 ps),
+       which gave 19 of them one buffer each.
+     - closure_2, ``make flat-timing``

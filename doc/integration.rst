@@ -253,8 +253,9 @@ be analysed again with your pad positions.
 
 The M9 straps run the full height of the block, from y = 0.531 to 264.609 um.
 The strap pitch gives VDD one more strap at x = 420 um, which has no bump
-above it. The second M8 strap of each rail and the M9 straps beside the bump
-columns are added by the supply ECO on the routed top (`top_ir_1`_). Inside each walker, M5 and M6 straps lie over the window, rotator
+above it. An M8 strap in each gap of the grid's M8 straps, M9 straps beside
+the bump columns and more M9 straps over the walkers are added by the supply
+ECO on the routed top, ahead of its timing ECO (`top_ir_2`_, `closure_2`_). Inside each walker, M5 and M6 straps lie over the window, rotator
 and comparators, and M7 straps form the walker's supply pins (Walrus-TWE
 specification, section "Power grid and IR drop").
 
@@ -277,48 +278,48 @@ and drop but no current, so the currents below are derived from the power at
      - none
      - 102.74 mW
      -
-     - `closure_1`_
+     - `closure_2`_
    * - Current of the block, derived
      - none
      - 163.1 mA
      - 163.1 mA
-     - from `closure_1`_
+     - from `closure_2`_
    * - Current at 1.25 times virus power, derived
      - none
      - 203.9 mA
      - 203.9 mA
-     - from `closure_1`_
+     - from `closure_2`_
    * - Power of one walker, and its current derived
      - none
      - 23.45 mW, 37.2 mA
      -
-     - `walker_route_3`_
+     - `closure_2`_
    * - Drop, top share
      - 1.8%
-     - 1.022%
-     - 0.721%
-     - `top_ir_1`_
+     - 0.851%
+     - 0.732%
+     - `closure_2`_
    * - Drop, walker share
      - 0.6%
      - 0.328%
      - 0.347%
-     - `closure_1`_
+     - `closure_2`_
    * - Drop of both levels, summed
      - 2.4%
-     - 1.350%
-     - 1.068%
-     - both runs
+     - 1.179%
+     - 1.079%
+     - `closure_2`_
    * - Drop at 1.25 times virus power
      - 3%
-     - 1.688%
-     - 1.335%
-     - both runs
+     - 1.474%
+     - 1.349%
+     - `closure_2`_
 
 The power of the virus run counts 1.15 mW for each accessed macro on top of
 an idle 0.05 mW, because the kit's SRAM views do not model access power. The
-top's worst VDD point is at the supply pins of walker 1, where that
-walker's current enters the top's mesh, and two hot spots stay there and at
-walker 0 (6.44 and 5.99 mV against 5.67 mV, half the top's share).
+top's worst VDD point, 5.36 mV, lies at the supply pins of walker 1, where
+that walker's current enters the top's mesh, below the bar of 5.67 mV (half
+the top's share), and no hot spot is left.
 
 
 Clock
@@ -341,37 +342,38 @@ register, inside the walkers as well.
      - Run
    * - Insertion delay, pin to the latest register
      - 595 ps
-     - 555.0 ps
-     - `top_ir_1`_
+     - 556.0 ps
+     - `closure_2`_
    * - Skew across the block
      - 100 ps
-     - 96.3 ps
-     - `top_ir_1`_
+     - 97.1 ps
+     - `closure_2`_
    * - Skew in each walker
      - 80 ps
      - 49.0 to 49.1 ps
-     - `top_ir_1`_
+     - `closure_2`_
    * - Registers of the top
      - none
-     - 458.8 to 554.2 ps
-     - `top_ir_1`_
+     - 458.8 to 554.4 ps
+     - `closure_2`_
    * - Walker registers after the walker clock pin
      - 250 ps
      - 177.9 to 224.4 ps
      - `walker_route_3`_
    * - Mean clock arrival of ``clk``
      - none
-     - 469.1 ps
-     - `top_route_2`_
+     - 475.1 ps
+     - `closure_2`_
    * - Skew at the port registers
      - 50 ps
-     - 32.5 ps
-     - `top_route_2`_
+     - 18.9 ps
+     - `closure_2`_
 
-The figures of `top_ir_1`_ were measured by ``make clock-tree`` on the final
-top, after the timing ECO, whose twin leaf buffers for the SRAM clock pins
-took block skew from 90.9 to 96.4 ps, and after the supply ECO. The mean arrival and the port register skew are those of
-`top_route_2`_, the last build for which they were recorded. ``cfg_clk`` enters on the west edge at
+The first four figures of `closure_2`_ were measured by ``make clock-tree`` on
+the final top, after the supply ECO and the timing ECO, whose twin leaf
+buffers for the SRAM clock pins took block skew from 90.9 ps (`top_route_4`_)
+to 97.1 ps. The mean arrival and the port register skew are sign-off's, at
+SS in func. ``cfg_clk`` enters on the west edge at
 y = 49.5 um, and a chain of 13 delay buffers brings the mean arrival of its
 registers to within 1.1 ps of the ``clk`` registers (the clock step of
 `top_route_2`_), because both clocks run together in scan shift.
@@ -621,15 +623,16 @@ and with ``IR_AFTER`` set it draws a before and an after map on one scale.
      - top after its timing ECO, before the supply ECO
      - `closure_1`_
    * - ``ir_twe_top_VDD_after.png``, ``ir_twe_top_VSS_after.png``
-     - top after the supply ECO
-     - `top_ir_1`_
+     - top after the supply ECO and the timing ECO, the walker's maps of the
+       same run
+     - `closure_2`_
    * - ``ir_twe_walker_VDD_first.png``, ``ir_twe_top_VDD_first.png`` and the
        maps without a suffix
      - earlier builds
      - `walker_route_1`_ to `walker_route_3`_, `top_route_1`_, `top_route_2`_
 
-Each map marks the worst point and every hot spot of `top_ir_1`_, on one
-scale per level. The walker's worst point moved from a clock leaf between a
+Each map marks the worst point and every hot spot of `closure_2`_ (none is
+left), on one scale per level. The walker's worst point moved from a clock leaf between a
 feature bank and a node bank, at 4.43 mV, to 2.5 mV at a register tree
 buffer once its M5 straps were doubled between neighbouring banks
 (`walker_route_2`_), and it has no hot spot.
@@ -638,24 +641,21 @@ buffer once its M5 straps were doubled between neighbouring banks
 Open items
 ----------
 
-Both levels pass the sign-off command. One ``make signoff`` from a fresh
-checkout of commit ``66cf18e`` passed every step (`closure_1`_), and the top
-after its supply ECO passed again (`top_ir_1`_, ``SIGNOFF PASS twe_top: 30
-passed``, setup +15.8 ps, hold +3.9 ps). These items stay open:
+Both levels pass the sign-off command. ``make signoff`` in a fresh checkout
+of commit ``e8c17b8`` and again at ``f651394`` passed every step in the end
+(`closure_2`_, ``SIGNOFF PASS twe_top: 30 passed``, setup +31.2 ps, hold
++4.0 ps, no virus drop hot spot). These items stay open:
 
-- two VDD hot spots of the top, at the supply points of walkers 1 and 0
-  (6.44 and 5.99 mV against 5.67 mV), within the top's share of 1.8%
-- the supply ECO cost the path from walker 1's ``scan_out[0]`` to
-  ``scan_out[4]`` 2.9 ps of setup at SS (+18.7 to +15.8 ps)
-- the top keeps 3,844 hold buffers, 3,125 of them on scan shift links
+- the top keeps 3,863 hold buffers, 3,125 of them on scan shift links
   (`top_cts_4`_)
-- no fresh-checkout ``make signoff`` has yet included the supply ECO stage,
-  and release 1.0 has not been run
+- release 1.0 has not been run on this build
 
 These figures are estimates.
 
 .. _closure_1: ../runs/closure_1.rst
+.. _closure_2: ../runs/closure_2.rst
 .. _top_ir_1: ../runs/top_ir_1.rst
+.. _top_ir_2: ../runs/top_ir_2.rst
 .. _top_cts_4: ../runs/top_cts_4.rst
 .. _top_floorplan: ../runs/top_floorplan.rst
 .. _walker_outline: ../runs/walker_outline.rst

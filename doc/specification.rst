@@ -620,11 +620,17 @@ the global route's estimate, on a path through seven crossing repeaters.
 The last misses are repaired by a timing ECO on the routed database. It reads
 sign-off's slack tables and extraction of that database, repairs setup and
 slew there, puts delay buffers in front of each hold endpoint under 3 ps, and
-routes again. The detailed router takes up every net of the top in a session
+routes again. On the worst path into each endpoint under its setup target, a
+buffer or inverter that stands more than 10 um outside the box of its driver
+and its load moves to the middle of the two; the crossing repeaters keep
+their places. Hold on a walker pin is aimed 12 ps higher, at 15 ps, since flat
+timing of the hierarchy read the link-to-walker paths about 10 ps below the
+top's sign-off on the walker's timing model (`closure_2`_). The detailed router takes up every net of the top in a session
 of its own, so the ECO runs once, with all of these in one pass.
 
 .. _top_route_2: ../runs/top_route_2.rst
 .. _top_route_3: ../runs/top_route_3.rst
+.. _closure_2: ../runs/closure_2.rst
 
 
 Power grid and IR drop

@@ -29,6 +29,9 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `closure_1`_, top              GDS, sign-off  18.7     0.0      3.8      0        0     3,674.0
 `top_cts_4`_                   global route   -55.7    -91.7    14.6     0        n/a   3,754.4
 `top_ir_1`_                    GDS, sign-off  15.8     0.0      3.9      0        0     3,674.0
+`closure_2`_, first pass, top  GDS, sign-off  0.3      0.0      3.9      0        0     3,674.4
+`closure_2`_, walker           GDS, sign-off  3.4      0.0      6.4      0        0     5,387.5
+`closure_2`_, top              GDS, sign-off  31.2     0.0      4.0      0        0     3,675.8
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner; those of
@@ -43,10 +46,18 @@ endpoint is a scan enable pin, which sign-off holds at 0 in functional mode.
 `closure_1`_ is the run of ``make signoff`` from a fresh clone, which rebuilt
 both levels and passed every step, and repeated `walker_route_3`_ and
 `top_route_4`_ exactly. `top_ir_1`_ records the virus drop hot spots, the grid
-trials and the top's supply ECO on that build, with the drop maps before and
-after (``ir_twe_walker_VDD_before.png`` to ``ir_twe_top_VSS_after.png``).
+trials and the top's supply ECO on that build; its after maps were since
+drawn again from `closure_2`_.
 `top_cts_4`_ records where the top's hold buffers sit and the trial of scan
 chains ordered by clock leaf, stopped at global route.
+`top_ir_2`_ traces the first supply ECO's setup loss, finds its M8 straps
+too close to the grid's, and compares grid trials judged by sign-off's power
+and ir checks alone. `closure_2`_ is the run of ``make signoff`` from a fresh
+clone with the supply ECO ahead of the timing ECO: its first pass left
+``scan_out[4]`` at +0.3 ps and flat hold at -0.5 ps, and its second, after
+the timing ECO was changed, passed every step with no hot spot left. Its
+drop maps are ``ir_twe_walker_VDD_after.png`` to ``ir_twe_top_VSS_after.png``,
+against those of `closure_1`_ (``_before``) on the same scale.
 
 `walker_outline`_ derives the walker's outline, macro rows, pins, grid and
 port budgets. `walker_threads`_ records the choice of ``THREADS``.
@@ -97,3 +108,5 @@ second build. The walker's maps and picture are those of `walker_route_3`_.
 .. _closure_1: closure_1.rst
 .. _top_cts_4: top_cts_4.rst
 .. _top_ir_1: top_ir_1.rst
+.. _top_ir_2: top_ir_2.rst
+.. _closure_2: closure_2.rst

@@ -192,8 +192,11 @@ for VSS and for the walker, are drawn by ``make ir-maps`` with ``IR_BEFORE``
 and ``IR_AFTER`` set to the tables of the two runs, on one scale per level
 (12 mV at the top, 4 mV in the walker). Each marks the worst point and every
 hot spot. The walker's before and after maps are of one run, since the
-walker did not change.
+walker did not change. The after maps in ``runs/`` have since been drawn
+again from the top of `closure_2`_, so this run's after maps are no longer
+kept.
 
 .. _closure_1: closure_1.rst
 .. _walker_route_2: walker_route_2.rst
 .. _top_ir_2: top_ir_2.rst
+.. _closure_2: closure_2.rst

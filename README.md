@@ -13,23 +13,22 @@ its March memory test. The block has 43 SRAM macros.
 
 <img src="runs/twe_top_routed.png" width="520" alt="twe_top routed, with the band of the top's logic on the west edge and the four walkers">
 
-Both levels pass the sign-off command. One `make signoff` from a fresh clone
-of commit `66cf18e`, with an empty build folder, rebuilt both levels and
-passed every step in 4 h 9 min (`runs/closure_1.rst`): `SIGNOFF PASS
-twe_walker: 29 passed` and `SIGNOFF PASS twe_top: 30 passed`, with flat
-timing, scan shift, clock tree and SLVT share all passing. The top's supply
-ECO of commit `16e38f1` was then run on that build's top and the top was
-signed off again, `SIGNOFF PASS twe_top: 30 passed` (`runs/top_ir_1.rst`).
-It cleared four of the six virus drop hot spots of the top and brought its
-worst VDD drop from 1.489% to 1.022%.
+Both levels pass the sign-off command. `make signoff` in a fresh clone of
+commit `e8c17b8`, with an empty build folder, rebuilt both levels with the
+top's supply ECO ahead of its timing ECO; every step passed but flat timing
+(hold -0.5 ps into walker 1), and the top passed sign-off with +0.3 ps of
+setup on `scan_out[4]`. The timing ECO was changed at commit `f651394`, and
+`make signoff` run again in that clone rebuilt the timing ECO and what
+follows it and passed every step (`runs/closure_2.rst`): `SIGNOFF PASS
+twe_walker: 29 passed` and `SIGNOFF PASS twe_top: 30 passed`, top setup
++31.2 ps and hold +4.0 ps, no virus drop hot spot left, with flat timing,
+scan shift, clock tree, SLVT share and strap spacing all passing.
 
-Open, each with its figure in `signoff/pending`: two VDD hot spots of the
-top at walkers 1 and 0 (6.44 and 5.99 mV against the bar of 5.67 mV); the
-supply ECO's 2.9 ps of setup on `scan_out[4]` (+18.7 to +15.8 ps); the top's
-3,844 hold buffers, four in five on scan links (`runs/top_cts_4.rst`); and a
-fresh-clone `make signoff` that includes the supply ECO stage. Release 1.0
-has not been run. `runs/README.rst` records the runs. The RTL is frozen at
-commit `4469ed9` (`runs/rtl_freeze.rst`).
+Open, with its figure in `signoff/pending`: the top's 3,863 hold buffers,
+four in five on scan links (`runs/top_cts_4.rst`). Release 1.0 has not
+been run on this build.
+`runs/README.rst` records the runs. The RTL is frozen at commit `4469ed9`
+(`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -38,14 +37,14 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, walker, setup WNS, routed | 1.0 GHz | +3.4 ps | `runs/closure_1.rst` (`66cf18e`), sign-off |
+| Core clock, walker, setup WNS, routed | 1.0 GHz | +3.4 ps | `runs/closure_2.rst` (`e8c17b8`, `f651394`), sign-off |
 | Hold, walker, routed | 0 ps | +6.4 ps | same run |
 | History: walker setup WNS after placement | 1.0 GHz | +1.3 ps (ideal clocks) | `runs/walker_place_2.rst` |
-| Core clock, top, setup WNS, routed | 1.0 GHz | +15.8 ps after the supply ECO; +18.7 ps before it (-17.4 ps before the timing ECO) | `runs/top_ir_1.rst` (`16e38f1`) and `runs/closure_1.rst` (`66cf18e`), sign-off |
-| Hold, top, routed | 0 ps | +3.9 ps after the supply ECO; +3.8 ps before it | same runs |
-| Data slew, top | 320 ps | no pin over, worst 288.6 ps | `runs/top_ir_1.rst`, sign-off's electrical check |
+| Core clock, top, setup WNS, routed | 1.0 GHz | +31.2 ps with the supply ECO (+18.7 ps without it, -13.5 ps before the timing ECO) | `runs/closure_2.rst` (`f651394`) and `runs/closure_1.rst` (`66cf18e`), sign-off |
+| Hold, top, routed | 0 ps | +4.0 ps with the supply ECO; +3.8 ps without it | same runs |
+| Data slew, top | 320 ps | no pin over, worst 287.6 ps | `runs/closure_2.rst`, sign-off's electrical check |
 | Clock pin slew, top | 60 ps at TT | 37.0 ps (71.6 ps before the timing ECO) | same run |
-| Flat timing of the hierarchy | 0 ps | setup +3.4 ps at SS, hold +0.2 ps at FF, every mode | `runs/closure_1.rst`, `make flat-timing` after the timing ECO |
+| Flat timing of the hierarchy | 0 ps | setup +3.4 ps at SS, hold +2.5 ps at FF, every mode | `runs/closure_2.rst`, `make flat-timing` |
 | History: top setup and hold, routed | 1.0 GHz | +20.5 ps; -3.0 ps hold in shift; then -37.9 ps and -20.2 ps | `runs/top_route_2.rst`, `runs/top_route_3.rst` |
 | History: hold at FF after placement | 0 ps | +1.1 ps walker, +1.4 ps top (ideal clocks) | same runs |
 | Throughput, 256 trees of mean depth 4 | 256 cycles per document | 255.81 | bench `+test=workload` |
@@ -57,13 +56,13 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 | Walker outline | 1.4:1 | 176.526 x 126.09 um, 1.400:1 | `runs/walker_outline.rst` |
 | Block outline | 1.6:1 | 424.224 x 265.14 um, 1.600:1 | `runs/top_floorplan.rst` |
 | Channels between partitions | 12 um | 11.988 um and 11.832 um | `runs/top_floorplan.rst` |
-| SLVT share | 25% | 3.08% walker, 2.60% top, 3.01% block | `runs/closure_1.rst`, `make slvt-share` |
-| Insertion delay | 595 ps | 554.5 ps | `runs/closure_1.rst`, `make clock-tree` after the timing ECO |
-| Skew | 80 ps per partition, 100 ps block | 49.0 to 49.1 ps in the walkers; 96.4 ps across the block (90.9 ps before the timing ECO) | same run |
-| Static IR drop at virus power, walker share | 0.6% per rail | 0.328% VDD, 0.347% VSS, no hot spot | `runs/closure_1.rst`, sign-off; `runs/top_ir_1.rst` |
-| Static IR drop at virus power, top share | 1.8% per rail | 1.022% VDD, 0.721% VSS after the supply ECO (1.489%, 1.007% before); 2 of 6 hot spots left | `runs/top_ir_1.rst`, sign-off |
-| Static IR drop of the block at 1.25 times virus power | 3% per rail | 1.688% VDD, 1.335% VSS, summed worst points | `runs/top_ir_1.rst`, `make ir-hotspots` |
-| Power, virus run (estimate) | none | 23.45 mW walker, 102.74 mW block | `runs/closure_1.rst`, sign-off power checks |
+| SLVT share | 25% | 3.08% walker, 2.61% top, 3.01% block | `runs/closure_2.rst`, `make slvt-share` |
+| Insertion delay | 595 ps | 556.0 ps | `runs/closure_2.rst`, `make clock-tree` |
+| Skew | 80 ps per partition, 100 ps block | 49.0 to 49.1 ps in the walkers; 97.1 ps across the block (90.9 ps before the first timing ECO, `runs/top_route_4.rst`) | same run |
+| Static IR drop at virus power, walker share | 0.6% per rail | 0.328% VDD, 0.347% VSS, no hot spot | `runs/closure_2.rst`, sign-off |
+| Static IR drop at virus power, top share | 1.8% per rail | 0.851% VDD, 0.732% VSS with the supply ECO (1.489%, 1.007% without it); no hot spot | `runs/closure_2.rst`, sign-off; `runs/top_ir_2.rst` |
+| Static IR drop of the block at 1.25 times virus power | 3% per rail | 1.474% VDD, 1.349% VSS, summed worst points | `runs/closure_2.rst`, `make ir-hotspots` |
+| Power, virus run (estimate) | none | 23.45 mW walker, 102.74 mW block | `runs/closure_2.rst`, sign-off power checks |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `runs/bench_mutants.rst`, twe_top |
 | RTL coverage | 90% of lines and branches | 100% lines, 99.52% branches | `runs/bench_mutants.rst`, twe_top |
 
@@ -86,8 +85,9 @@ beside them.
 | `make ir-hotspots`, `make ir-maps` | hot spots and drop maps of each level from its last sign-off run (`IR_AFTER` adds a second set on the same scale) |
 | `make views`, `make views-check` | the hand-off views of each level in `build/handoff`, and their read-back check |
 | `make top-hold-estimate` | the flow's hold estimate of the routed top against the last sign-off run |
-| `make top-eco` | the timing ECO on the routed top: sign-off's timing, then setup, slew, SRAM clock and hold repair and a new route |
-| `make top-ir` | the supply ECO on the top after its timing ECO: added M8 and M9 straps and their vias, then the final database and GDS |
+| `make top-ir` | the supply ECO on the routed top: added M8 and M9 straps and their vias, then a database and GDS |
+| `make top-eco` | the timing ECO after the supply ECO: sign-off's timing of that top, then setup, slew, detour, SRAM clock and hold repair, a new route, and the final database and GDS |
+| `make strap-spacing` | the spacing of every facing pair of supply straps on M8 and M9 of the final top, against 1 um |
 | `make ir-trial` | a candidate grid script built again on a copy of a routed level, judged by sign-off's power and ir checks alone |
 | `make top-buffer-report` | the top's hold and clock delay buffers, grouped by what they join |
 | `make signoff` | every level to GDS, the sign-off command at each level, then the project's scripts (hours) |
