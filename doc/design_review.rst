@@ -378,9 +378,12 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
        link-to-walker paths that flat timing lists, it reads 9.8 to 10.1 ps
        less. For ``ld_data[20]`` the model holds 81.9 ps after the walker's
        clock pin, and the flat netlist 91.8 ps (the register's clock 156.3 ps
-       after the pin, 66.5 ps of buffers, 2.0 ps of hold). The model's
-       constraints are single values; where the 9.9 ps come from was not
-       traced.
+       after the pin, 66.5 ps of buffers, 2.0 ps of hold). A model
+       written from sign-off's FF extraction instead of the flow's holds the
+       same 81.9 ps, while the walker's own timing of the path in that session
+       needs 92.7 ps (register clock 155.2 ps, 64.5 ps of buffers, 2.0 ps of
+       hold): the timing model writer sets the hold constraint about 11 ps
+       below the walker's own timing. Why it does was not traced.
      - medium
      - The hold ECO aims 12 ps higher on walker pins (15 ps against 3 ps),
        which gave 19 of them one buffer each.

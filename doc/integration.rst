@@ -648,12 +648,19 @@ of commit ``e8c17b8`` and again at ``f651394`` passed every step in the end
 
 - the top keeps 3,863 hold buffers, 3,125 of them on scan shift links
   (`top_cts_4`_)
-- release 1.0 has not been run on this build
+- the walker's timing model at FF reads hold on the link-to-walker pins
+  about 10 ps better than the flat netlist (Walrus-TWE design review, case
+  36); the top carries a 12 ps hold margin on walker pins, and the top's own
+  models may carry the same offset on their inputs
+
+Release 1.0 is commit ``25d7f66``, with ``SIGNOFF PASS`` from the release
+bars at both levels (`release_1_0`_).
 
 These figures are estimates.
 
 .. _closure_1: ../runs/closure_1.rst
 .. _closure_2: ../runs/closure_2.rst
+.. _release_1_0: ../runs/release_1_0.rst
 .. _top_ir_1: ../runs/top_ir_1.rst
 .. _top_ir_2: ../runs/top_ir_2.rst
 .. _top_cts_4: ../runs/top_cts_4.rst

@@ -58,6 +58,8 @@ clone with the supply ECO ahead of the timing ECO: its first pass left
 the timing ECO was changed, passed every step with no hot spot left. Its
 drop maps are ``ir_twe_walker_VDD_after.png`` to ``ir_twe_top_VSS_after.png``,
 against those of `closure_1`_ (``_before``) on the same scale.
+`release_1_0`_ records the release bars at both levels on that build, the
+hand-off views and their manifest.
 
 `walker_outline`_ derives the walker's outline, macro rows, pins, grid and
 port budgets. `walker_threads`_ records the choice of ``THREADS``.
@@ -110,3 +112,4 @@ second build. The walker's maps and picture are those of `walker_route_3`_.
 .. _top_ir_1: top_ir_1.rst
 .. _top_ir_2: top_ir_2.rst
 .. _closure_2: closure_2.rst
+.. _release_1_0: release_1_0.rst

@@ -138,9 +138,14 @@ walker pin. In `closure_1`_ the worst of them was +0.2 ps. For
 ``ld_data[20]`` the model holds 81.9 ps after the walker's clock pin (220.9
 ps), while in the flat netlist the register's clock comes 156.3 ps after that
 pin, behind 66.5 ps of hold buffers inside the walker and 2.0 ps of hold:
-91.8 ps. The model's hold constraints are single values, with no dependence
-on the slews at the pins. Where the 9.9 ps come from was not traced (design
-review, case 36). The hold ECO now aims 12 ps higher on walker pins, at
+91.8 ps. The model is written from the flow's one extraction, so a probe
+wrote it again, in one OpenSTA session on the walker's final database, from
+sign-off's FF extraction: the constraint stayed at 78.3 ps rising and 81.9 ps
+falling, while that session's own timing of the path from ``ld_data[20]``
+needs 92.7 ps (register clock 155.2 ps after the pin, 64.5 ps of buffers,
+2.0 ps of hold). The timing model writer thus sets the hold constraint about
+11 ps below the walker's own timing of the path; why it does was not traced
+(design review, case 36). The probe's script is not committed. The hold ECO now aims 12 ps higher on walker pins, at
 15 ps. In the second pass that gave 19 walker pins one buffer each, and flat
 hold at FF in func became +2.5 ps, on ``ld_data[58]`` into walker 1, which
 sign-off had above 15 ps before the ECO.

@@ -25,8 +25,10 @@ twe_walker: 29 passed` and `SIGNOFF PASS twe_top: 30 passed`, top setup
 scan shift, clock tree, SLVT share and strap spacing all passing.
 
 Open, with its figure in `signoff/pending`: the top's 3,863 hold buffers,
-four in five on scan links (`runs/top_cts_4.rst`). Release 1.0 has not
-been run on this build.
+four in five on scan links (`runs/top_cts_4.rst`). Release 1.0 is commit
+`25d7f66` on that build: `signoff run --release` gave `SIGNOFF PASS` at
+both levels, and `make views views-check` wrote and read back the hand-off
+views (`runs/release_1_0.rst`).
 `runs/README.rst` records the runs. The RTL is frozen at commit `4469ed9`
 (`runs/rtl_freeze.rst`).
 
@@ -101,4 +103,12 @@ Verilog, OpenSTA, KLayout and docutils.
 * `doc/specification.rst`: the design, floorplan, clocking, power and budgets
 * `doc/interface.rst`: ports, packets, registers and resets
 * `doc/design_review.rst`: faults found in the plan and what covers each
+* `doc/integration.rst`: the hand-off to chip integration: outline, pins,
+  supply, clock, port budgets, resets, programming, scan, the virus
+  testbench, the views and the open items
+
+The hand-off set is made from committed files: `make views` writes each
+level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+each mode to `build/handoff/LEVEL/` with a manifest; the virus testbench is
+`tb/twe_tb.sv` (`make tb-virus`); the drop maps are `runs/ir_*.png`.
 * `runs/README.rst`: the table of runs and their records
