@@ -42,21 +42,6 @@ export TRUNK_REGISTER_SPAN = 40.0
 export TRUNK_TRIM_LOADS = 8
 export TRUNK_TRIM_ROUNDS = 3
 export TRUNK_DELAY_SPAN = 25.0
-# Whole early branches get their delay buffer high in the tree, in up to
-# this many rounds, before single leaves do (859 delay buffers before).
-export TRUNK_SUBTREE_ROUNDS = 10
-# Scan links ordered by the clock tree after it is built (scan_order.tcl).
-# The derate spread is that of the constraints (0.95 early, 1.05 late). On
-# the placed top a link inside one leaf read 15 to 55 ps of hold slack and one
-# between leaves about 21 ps less its hold cost, so a cost above 2 ps counts,
-# each ps as 4 um of wire, which is about what one hold buffer and its wires
-# take. Links reach at most 25 um, and runs are cut at 20 um, the gap between
-# the band and the channels.
-export SCAN_ORDER_RADIUS = 25
-export SCAN_ORDER_SPLIT = 20
-export SCAN_ORDER_DERATE = 0.05
-export SCAN_ORDER_FREE = 2
-export SCAN_ORDER_WEIGHT = 4
 export WALKER_CLOCK_SPAN = $(TOP_WALKER_VIEWS)/twe_walker_clock_span.txt
 
 # Routing

@@ -281,93 +281,6 @@ proc leaf_input {net} {
   }
   return NULL
 }
-# Delay whole early subtrees of the register tree
-# A delay buffer for each early leaf took 859 buffers, and most leaves of a
-# branch were early by the same amount. Before any leaf gets a buffer of its
-# own, the register tree is walked from its head: a clock net whose
-# registers all lie more than TRUNK_REGISTER_SPAN ps before the latest gets
-# one delay buffer ahead of its driver, and the walk stops there; otherwise it
-# goes on to the nets that the net's clock cells drive. Each of up to
-# TRUNK_SUBTREE_ROUNDS rounds times the tree again, so a branch that is early
-# by several buffers' delay gets one more each round. The leaves and groups
-# of registers still early after that are delayed as before.
-proc subtree_late {net arrivals} {
-  upvar 1 $arrivals arrival
-  set id [$net getId]
-  if {[info exists ::subtree_late_cache($id)]} {
-    return $::subtree_late_cache($id)
-  }
-  set late -1e30
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set name [$iterm getName]
-    if {[info exists arrival($name)]} {
-      set late [expr {max($late, $arrival($name))}]
-      continue
-    }
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
-        set late [expr {max($late, [subtree_late [$out getNet] arrival])}]
-      }
-    }
-  }
-  set ::subtree_late_cache($id) $late
-  return $late
-}
-proc subtree_walk {net limit arrivals depth} {
-  upvar 1 $arrivals arrival
-  set late [subtree_late $net arrival]
-  if {$late < -1e29} {
-    return {}
-  }
-  if {$late < $limit && $depth > 0} {
-    return [list $net]
-  }
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
-        lappend found {*}[subtree_walk [$out getNet] $limit arrival [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $found
-}
-set subtree_buffers 0
-for {set round 0} {$round < $::env(TRUNK_SUBTREE_ROUNDS)} {incr round} {
-  array unset ::subtree_late_cache
-  array unset reg_arrival
-  set late 0.0
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {$clock ne "clk"} continue
-    dict for {pin corners} $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [lsearch -exact $::channel_sink_names [$iterm getName]] >= 0} continue
-      set reg_arrival([$iterm getName]) [expr {1e12 * [dict get $corners slow]}]
-      set late [expr {max($late, $reg_arrival([$iterm getName]))}]
-    }
-  }
-  set head_net [[$register_head findITerm Y] getNet]
-  set early_nets [subtree_walk $head_net [expr {$late - $::env(TRUNK_REGISTER_SPAN)}] reg_arrival 0]
-  if {[llength $early_nets] == 0} break
-  foreach net $early_nets {
-    set driver_input [leaf_input $net]
-    if {$driver_input eq "NULL"} continue
-    drive_loads [list $driver_input] $delay_buffer {*}[pin_xy $driver_input]
-    incr subtree_buffers
-  }
-  estimate_parasitics -placement
-  utl::info FLW 1002 [format "clock tree: round %d, %d early subtrees delayed" $round [llength $early_nets]]
-}
-utl::info FLW 1003 "clock tree: $subtree_buffers delay buffers ahead of early subtrees"
-
 set trimmed 0
 set trim_buffers 0
 for {set round 0} {$round < $::env(TRUNK_TRIM_ROUNDS)} {incr round} {
@@ -636,10 +549,6 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/common/clock_report.tcl
 source $::env(PROJECT_DIR)/flow/common/stage_report.tcl
-
-# Order the scan links by the clock tree
-source $::env(PROJECT_DIR)/flow/twe_top/scan_order.tcl
-estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 set_dont_use $::env(DONT_USE_CELLS)

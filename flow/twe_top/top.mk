@@ -60,12 +60,10 @@ TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) $(TOP_ROOT)/flow/twe_top/backend.mk $(TOP
 TOP_SCAN_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/scan.tcl $(TOP_ROOT)/flow/twe_top/crossing.tcl \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_stitch.tcl stage_end.tcl stage_report.tcl)
 TOP_CTS_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/constraints/twe_top.sdc $(TOP_BACKEND_VIEWS)/twe_walker_clock_span.txt \
-  $(addprefix $(TOP_ROOT)/flow/twe_top/,cts.tcl cts_pre.tcl cts_post.tcl scan_order.tcl) $(TOP_ROOT)/flow/common/clock_report.tcl
+  $(addprefix $(TOP_ROOT)/flow/twe_top/,cts.tcl cts_pre.tcl cts_post.tcl) $(TOP_ROOT)/flow/common/clock_report.tcl
 TOP_GRT_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/common/grt_post.tcl $(TOP_ROOT)/flow/twe_top/grt_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_BACKEND_SETTINGS)
 TOP_FINAL_INPUTS = $(TOP_BACKEND_SETTINGS) $(TOP_ROOT)/flow/twe_top/final_pre.tcl
-# The stitch order; the clock step orders the links within each run again
-# (scan_order.tcl), and the shift check traces the final database.
 TOP_SCAN_CHAINS = $(TOP_RESULTS)/scan_chains.tsv
 
 .PHONY: top-walker-views top-synth-blackbox top-synth top-floorplan top-place top-picture top-picture-routed top-clean
