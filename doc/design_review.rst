@@ -234,9 +234,14 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
      - The top carries about 4,400 hold buffers and 711 clock delay buffers
        among 25,671 cells, in the band where the virus drop is highest.
      - low
-     - Open. The tree builder spreads the top's registers over 170 ps, so nine
-       in ten get a delay buffer; the counts are recorded in each run.
-     - the run records
+     - Open. The tree builder spreads the top's registers over 170 ps,
+       mostly by branch, and the clock step delays early leaves one by one
+       (859 buffers). Delaying whole branches high in the tree took 44
+       buffers on branches and 13 on leaves, 78 delay buffers in all; with
+       the order of case 29 the full build then read block skew at 110.6 ps
+       against 100 ps, because a branch stops once its latest register is
+       within 40 ps, and it was taken back.
+     - top_cts_5
    * - 23
      - The walker's final stage depended on its route only through a stamp, so
        a final database from an earlier session survived a rebuilt route.
@@ -295,12 +300,16 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
        2,209 of the 3,103 links between clock leaves took buffers, while no
        link inside one leaf did.
      - low
-     - None yet. Ordering each run of flops by leaf after the tree halved the
-       buffers of the clock step (3,806 to 1,835), but the band's east edge at
-       the horizontal channel then overflowed in global route, and with the
-       runs cut there the corner's nets detoured and missed setup. The
-       channel mouth needs room first.
-     - top_cts_4
+     - Open. A link between leaves loses hold to the derate on the two
+       unshared clock branches, not to skew: it read about 13 ps less than a
+       link inside a leaf at the same skew. Ordering by leaf (top_cts_4)
+       overflowed global route or missed setup; ordering by a hold cost that
+       counts that derate missed setup after global route on its own, and
+       with the branch delays of case 22 the full build kept 415 hold
+       buffers on scan links (3,125 before) and 1,269 in all (3,863), but
+       missed hold by 5.2 ps at FF on a new link from the score queue to the
+       link registers, and block skew. It was taken back.
+     - top_cts_4, top_cts_5
    * - 30
      - Each walker's supply point in the top's virus drop map lay above half
        the top's share (8.2 to 9.4 mV on VDD, up to 6.4 mV on VSS, against
@@ -383,7 +392,13 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
        same 81.9 ps, while the walker's own timing of the path in that session
        needs 92.7 ps (register clock 155.2 ps, 64.5 ps of buffers, 2.0 ps of
        hold): the timing model writer sets the hold constraint about 11 ps
-       below the walker's own timing. Why it does was not traced.
+       below the walker's own timing. The difference is the walker's own
+       on-chip variation: the model is written without derates, and
+       without the 1.05 late derate on the clock (155.2 / 1.05 = 147.8 ps)
+       and the 0.95 early derate on the data (64.5 / 0.95 = 67.9 ps) the
+       same path needs 147.8 - 67.9 + 2.0 = 81.9 ps, the model's figure.
+       The top's constraints derate only the top's own cells, so the top's
+       sign-off does not see the walker's share.
      - medium
      - The hold ECO aims 12 ps higher on walker pins (15 ps against 3 ps),
        which gave 19 of them one buffer each.

@@ -646,12 +646,15 @@ of commit ``e8c17b8`` and again at ``f651394`` passed every step in the end
 (`closure_2`_, ``SIGNOFF PASS twe_top: 30 passed``, setup +31.2 ps, hold
 +4.0 ps, no virus drop hot spot). These items stay open:
 
-- the top keeps 3,863 hold buffers, 3,125 of them on scan shift links
-  (`top_cts_4`_)
+- the top keeps 3,863 hold buffers, 3,125 of them on scan shift links, and
+  880 clock delay buffers; a clock step that cut them to 1,269 and 78 missed
+  hold and block skew in its full build and was taken back (`top_cts_4`_,
+  `top_cts_5`_)
 - the walker's timing model at FF reads hold on the link-to-walker pins
-  about 10 ps better than the flat netlist (Walrus-TWE design review, case
-  36); the top carries a 12 ps hold margin on walker pins, and the top's own
-  models may carry the same offset on their inputs
+  about 10 ps better than the flat netlist, because the models carry no
+  on-chip variation and the walker's own derates are lost (Walrus-TWE design
+  review, case 36); the top carries a 12 ps hold margin on walker pins, and
+  your derate on the models must cover the walker's share
 
 Release 1.0 is commit ``25d7f66``, with ``SIGNOFF PASS`` from the release
 bars at both levels (`release_1_0`_).
@@ -664,6 +667,7 @@ These figures are estimates.
 .. _top_ir_1: ../runs/top_ir_1.rst
 .. _top_ir_2: ../runs/top_ir_2.rst
 .. _top_cts_4: ../runs/top_cts_4.rst
+.. _top_cts_5: ../runs/top_cts_5.rst
 .. _top_floorplan: ../runs/top_floorplan.rst
 .. _walker_outline: ../runs/walker_outline.rst
 .. _walker_scan_1: ../runs/walker_scan_1.rst

@@ -32,6 +32,8 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `closure_2`_, first pass, top  GDS, sign-off  0.3      0.0      3.9      0        0     3,674.4
 `closure_2`_, walker           GDS, sign-off  3.4      0.0      6.4      0        0     5,387.5
 `closure_2`_, top              GDS, sign-off  31.2     0.0      4.0      0        0     3,675.8
+`top_cts_5`_, trial            global route   22.4     0.0      14.8     0        n/a   3,389.6
+`top_cts_5`_, full build       GDS, sign-off  25.5     0.0      -5.2     0        0     3,403.6
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner; those of
@@ -50,6 +52,13 @@ trials and the top's supply ECO on that build; its after maps were since
 drawn again from `closure_2`_.
 `top_cts_4`_ records where the top's hold buffers sit and the trial of scan
 chains ordered by clock leaf, stopped at global route.
+`top_cts_5`_ finds why scan links between leaves take hold buffers (the
+derate on the unshared clock branches) and why the tree needs 880 delay
+buffers, judges branch delays and an order of the links by the tree at
+global route, and records the full build of both, which missed hold by
+5.2 ps and block skew by 10.6 ps and was taken back. Its trial row is the
+pair of changes at global route (the flow's estimate); its full build row is
+sign-off's.
 `top_ir_2`_ traces the first supply ECO's setup loss, finds its M8 straps
 too close to the grid's, and compares grid trials judged by sign-off's power
 and ir checks alone. `closure_2`_ is the run of ``make signoff`` from a fresh
@@ -109,6 +118,7 @@ second build. The walker's maps and picture are those of `walker_route_3`_.
 .. _bench_mutants: bench_mutants.rst
 .. _closure_1: closure_1.rst
 .. _top_cts_4: top_cts_4.rst
+.. _top_cts_5: top_cts_5.rst
 .. _top_ir_1: top_ir_1.rst
 .. _top_ir_2: top_ir_2.rst
 .. _closure_2: closure_2.rst

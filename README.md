@@ -25,7 +25,13 @@ twe_walker: 29 passed` and `SIGNOFF PASS twe_top: 30 passed`, top setup
 scan shift, clock tree, SLVT share and strap spacing all passing.
 
 Open, with its figure in `signoff/pending`: the top's 3,863 hold buffers,
-four in five on scan links (`runs/top_cts_4.rst`). Release 1.0 is commit
+four in five on scan links, and its 880 clock delay buffers. Three attempts
+did not close them (`runs/top_cts_4.rst`, `runs/top_cts_5.rst`): the best, a
+clock step that delays whole early branches and orders the scan links by
+the clock tree, built a top with 1,269 hold and 78 delay buffers and 3,416
+fewer cells, but missed hold by 5.2 ps on one new scan link and block skew
+by 10.6 ps, and was taken back; the flow is that of the signed-off build.
+Release 1.0 is commit
 `25d7f66` on that build: `signoff run --release` gave `SIGNOFF PASS` at
 both levels, and `make views views-check` wrote and read back the hand-off
 views (`runs/release_1_0.rst`).
