@@ -164,6 +164,12 @@ slvt-share     passed
 xcheck         passed
 ============== ============ ==========================================
 
+The steps after flat timing (power comparison, scan shift, drop maps and
+strap spacing) were stopped once the build was to be taken back, and have
+no verdict here. In the first pass, before the ECO pin was listed, the top
+steps after the failed build ran on a top without its final database and
+are not counted.
+
 Sign-off of the top read setup +25.5 ps (`closure_2`_: +31.2 ps) and hold
 -5.2 ps at FF in both modes on one scan link,
 ``u_score/tag_busy[216]`` to ``g_link[0].u_link/ps_value[9]`` ``SI``, a
