@@ -14,8 +14,9 @@ hold, and commit ``fc0e2a9`` took it back, so the flow is again that of
 Why scan links take hold buffers
 --------------------------------
 
-The tree of `closure_2`_ was saved before hold repair and every scan flop's
-clock arrival and ``SI`` slack read with the flow's timing (placement
+The clock step of `closure_2`_ was run again on that copy and stopped
+before hold repair (its tree figures repeated those of `closure_2`_ to
+0.1 ps), and every scan flop's clock arrival and ``SI`` slack were read with the flow's timing (placement
 parasitics, both corners, the flow's constraints: hold uncertainty 10 ps,
 derates 0.95 early and 1.05 late). Of 4,549 links from one flop's ``QN`` to
 the next flop's ``SI``:
