@@ -111,7 +111,8 @@ Malformed packets
   ERROR.truncated. A truncated document is discarded: it gets no score and
   its tag is not held. A truncated nodes packet keeps the slots already
   written. A truncated roots packet keeps the root entries already written
-  but leaves the tree count unchanged.
+  but leaves the tree count and STATUS.forest unchanged. The beat that
+  carries ``s_axis_tlast`` is written too.
 
   A packet that has no ``s_axis_tlast`` on its last beat sets ERROR.overlong.
   It takes effect as if it had ended there, and the beats after it are
@@ -148,7 +149,8 @@ access and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
 ``cfg_ack``. You may raise the next request once ``cfg_ack`` is low. Keep
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable while ``cfg_req`` is high.
 
-An access takes about six ``cfg_clk`` cycles from request to acknowledge.
+An access takes about six, and at most eight, ``cfg_clk`` cycles from
+request to acknowledge.
 Unmapped addresses read as 0 and ignore writes. Every writable field lies in
 bits 3:0, and writes ignore ``cfg_wdata[31:4]``.
 
@@ -159,7 +161,8 @@ Addr  Name         Access Function
 0x01  STATUS       RO     engine state, below
 0x02  ERROR        W1C    sticky error flags, below
 0x03  THREADS      RW     bits 3:0, active thread contexts in each parity group of
-                          every walker; 0 selects all of them
+                          every walker; 0, or any value of at least THREADS/2
+                          of the walker (4), selects all of them
 0x04  BIST         W      writing 1 to bit 0 starts the memory test; reads 0
 0x05  BIST_RESULT  RO     memory test result, below
 0x06  SCORES       RO     number of scores taken since the core reset, modulo 2^32
@@ -168,14 +171,21 @@ Addr  Name         Access Function
 Every register resets to 0 except ID. The registers are in the ``clk``
 domain, so a core reset clears them and a register port reset does not.
 
+A read returns the registers as they stand in one ``clk`` cycle between the
+rise of ``cfg_req`` and the rise of ``cfg_ack``. A port event reaches STATUS,
+ERROR and SCORES within 10 ``clk`` cycles of the beat or transfer that causes
+it, which for ERROR.overlong is the packet's last beat.
+
 STATUS
 
 === =========== ==============================================================
 Bit Name        Meaning
 === =========== ==============================================================
 0   idle        no document staged, resident or waiting at the score port,
-                the stream between packets, and no memory test running
-1   forest      a roots packet has ended since the last reset or memory test
+                the receiver waiting for a header, not discarding beats, and
+                no memory test running
+1   forest      a roots packet has set a tree count since the last reset or
+                memory test
 2   bist_busy   a memory test is running
 === =========== ==============================================================
 
@@ -209,7 +219,8 @@ Memory test
 A write of 1 to BIST bit 0 starts March C- on every memory of the block: the
 two staging memories and the score table at the top, and the ten node and
 feature banks in each walker. It is accepted only while STATUS.idle is 1.
-Otherwise it is refused and ERROR.bist_refused is set.
+Otherwise it is refused and ERROR.bist_refused is set. Note that a start is
+refused while the receiver discards beats up to an ``s_axis_tlast``.
 
 During the test ``s_axis_tready`` and ``score_valid`` are low. The test takes
 fewer than 6,000 ``clk`` cycles. It overwrites every memory, so when it ends
@@ -238,11 +249,13 @@ The core reset
   register port forwards requests again once the core has left reset.
 
 The register port reset
-  ``cfg_rst_n`` is synchronized to ``cfg_clk``. While it is low,
-  ``cfg_ack`` is low and requests are ignored. The core keeps running and its
-  registers keep their values. A request open when the reset began may or may
-  not have been performed. After the reset, the port accepts a request once
-  the core's side of the handshake has returned to idle.
+  ``cfg_rst_n`` is synchronized to ``cfg_clk``. From the third ``cfg_clk``
+  edge after ``cfg_rst_n`` falls, ``cfg_ack`` is low and requests are
+  ignored. The core keeps running and its registers keep their values. A
+  request open when the reset began may or may not have been performed. A
+  request still high when the reset ends is performed after it. After the
+  reset, the port accepts a request once the core's side of the handshake has
+  returned to idle.
 
 Test pins
 ---------
@@ -264,7 +277,7 @@ and the rest take jobs of odd slots. All ports are in the ``clk`` domain.
 Port                  Dir    Function
 ===================== ====== ==================================================
 ``clk``               in     core clock
-``rst_n``             in     synchronous reset, active low, already stretched
+``rst_n``             in     synchronous reset, active low, at least four cycles
 ``ld_valid``          in     a load word is offered and taken
 ``ld_op[1:0]``        in     0 feature word, 1 node slot, 2 root, 3 tree count
 ``ld_addr[10:0]``     in     address, by operation
@@ -275,7 +288,8 @@ Port                  Dir    Function
 ``ps_valid``          out    a partial sum is sent
 ``ps_slot[3:0]``      out    its document slot
 ``ps_value[31:0]``    out    the walker's partial sum for the slot
-``ctl_threads[3:0]``  in     active thread contexts in each parity group, 0 all
+``ctl_threads[3:0]``  in     active thread contexts in each parity group; 0, or
+                             any value of at least THREADS/2, selects all of them
 ``ctl_busy``          out    the walker has work in hand
 ``bist_start``        in     one-cycle pulse that starts the memory test
 ``bist_done``         out    the memory test has finished
@@ -298,9 +312,11 @@ op Operation    ``ld_addr``                  ``ld_data``
 3  tree count   unused                       tree count in 6:0, 0 to 64
 == ============ ============================ ==================================
 
-A word is taken in every cycle in which ``ld_valid`` is high. Operations 1 to
-3 are sent only while ``ctl_busy`` is low, that is, while no slot ready is
-pending or unfinished.
+Other bits of ``ld_addr`` and ``ld_data`` are ignored. A word is taken in
+every cycle in which ``ld_valid`` is high. Operations 1 to 3 are sent only
+while ``ctl_busy`` is low, that is, while no slot ready is pending or
+unfinished. At the walker's pins, ``ctl_busy`` is high from the second cycle
+after a feature word and from the third cycle after a ``doc_valid`` cycle.
 Feature word w of slot s goes to feature bank (w mod 2) XOR (s mod 2) at row
 s * 16 + w div 2, and waits in that bank's refill buffer until the bank is
 free. ``ld_stall`` is high while either refill buffer holds 7 or more words or
@@ -311,7 +327,9 @@ raises ``ld_stall``, so the top may have words in flight.
 slot, and only once the walker's previous partial sum for that slot has been
 sent. The ready is pending until both refill buffers are empty, so no thread
 can read a feature of the slot before it is written. The top sends no second
-slot ready while one is pending.
+slot ready while one is pending. ``ld_stall`` is high from the second cycle
+after a ``doc_valid`` cycle. A slot ready may share a cycle with a feature word
+of another slot.
 
 When a slot's ready takes effect, the walker walks every tree of its forest
 for the slot, and then sends ``ps_valid`` for one cycle with the sum of the

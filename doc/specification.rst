@@ -391,11 +391,12 @@ test the SRAM wrappers take address and data from the controller, dispatch is
 stopped, and ``s_axis_tready`` and ``score_valid`` are held low.
 
 The start is accepted only while STATUS.idle is 1, with no document staged,
-resident or unreturned and the receiver between packets. Otherwise it is
-refused and ERROR.bist_refused is set. The test overwrites the node stores, and
-it therefore clears the tree count of each walker and STATUS.forest. Documents
-sent after the test score 0 until a roots packet loads a forest, and no
-document waits for the forest. Results are read from BIST_RESULT.
+resident or unreturned and the receiver waiting for a header, not discarding
+beats. Otherwise it is refused and ERROR.bist_refused is set. The test
+overwrites the node stores, and it therefore clears the tree count of each
+walker and STATUS.forest. Documents sent after the test score 0 until a roots
+packet loads a forest, and no document waits for the forest. Results are read
+from BIST_RESULT.
 
 The fakeram simulation model of the kit ORs a write into the old word. The
 project simulates with models that overwrite the word, because the March test
