@@ -203,6 +203,46 @@ check-floorplan-negative: $(WALKER_RESULTS)/3_place.odb
 check-floorplan-negative-gp: $(WALKER_RESULTS)/3_3_place_gp.odb
 	@$(call refuse_spoiled,$<)
 
+# Top checks
+# In CI the top has no database, so its pin script runs with place_pin
+# recorded and the ports are read from its black-box synthesis.
+TOP_CHECK = CHECK_LEVEL=top CHECK_CONFIG=flow/twe_top/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+TOP_CHECK_NEGATIVE = $(TOP_WORK)/negative
+
+.PHONY: check-floorplan-top check-floorplan-top-negative check-floorplan-top-settings check-floorplan-top-settings-negative
+check-floorplan-top-settings: $(TOP_RESULTS)/1_synth.v
+	CHECK_PINS_TCL=flow/twe_top/pins.tcl CHECK_NETLIST=$< $(TOP_CHECK)
+
+# Spoil copies of the top's settings and pin script and require a refusal
+check-floorplan-top-settings-negative: $(TOP_RESULTS)/1_synth.v
+	@mkdir -p $(TOP_CHECK_NEGATIVE)
+	sed -e 's/^export TOP_ASPECT = .*/export TOP_ASPECT = 1.4/' -e 's/^export TOP_CHANNEL = .*/export TOP_CHANNEL = 14.0/' \
+	  -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/twe_top/config.mk > $(TOP_CHECK_NEGATIVE)/config.mk
+	sed -e 's/-pin_name clk -layer M4 -location {0 1.0}/-pin_name clk -layer M4 -location {0 120.0}/' \
+	  -e 's/ s_axis_tvalid s_axis_tlast/ s_axis_tlast/' -e 's/rst_n test_mode/rst_n s_axis_tvalid test_mode/' \
+	  flow/twe_top/pins.tcl > $(TOP_CHECK_NEGATIVE)/pins.tcl
+	@if CHECK_LEVEL=top CHECK_CONFIG=$(TOP_CHECK_NEGATIVE)/config.mk CHECK_PINS_TCL=$(TOP_CHECK_NEGATIVE)/pins.tcl CHECK_NETLIST=$< \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_CHECK_NEGATIVE)/settings.log 2>&1; then \
+	  cat $(TOP_CHECK_NEGATIVE)/settings.log; echo "check-floorplan-top-settings-negative: the check passed spoiled settings"; exit 1; fi
+	@grep "FAIL" $(TOP_CHECK_NEGATIVE)/settings.log
+	@for line in "FAIL  TOP_ASPECT" "FAIL  TOP_CHANNEL" "FAIL  signal routing" "FAIL  clk at" "FAIL  north edge"; do \
+	  grep -q "$$line" $(TOP_CHECK_NEGATIVE)/settings.log || { echo "check-floorplan-top-settings-negative: no '$$line'"; exit 1; }; done
+	@echo "check-floorplan-top-settings-negative: the check refused the spoiled settings as it should"
+
+check-floorplan-top: $(TOP_ECO_RESULTS)/6_final.odb
+	CHECK_ODB=$< $(TOP_CHECK)
+
+# Spoil a copy of the final top and require a refusal
+check-floorplan-top-negative: $(TOP_ECO_RESULTS)/6_final.odb
+	@mkdir -p $(TOP_CHECK_NEGATIVE)
+	CHECK_ODB=$< SPOILED_ODB=$(TOP_CHECK_NEGATIVE)/spoiled.odb $(OPENROAD) flow/common/spoil_floorplan.tcl
+	@if CHECK_ODB=$(TOP_CHECK_NEGATIVE)/spoiled.odb $(TOP_CHECK) > $(TOP_CHECK_NEGATIVE)/check.log 2>&1; then \
+	  cat $(TOP_CHECK_NEGATIVE)/check.log; echo "check-floorplan-top-negative: the check passed a spoiled top"; exit 1; fi
+	@grep "FAIL" $(TOP_CHECK_NEGATIVE)/check.log
+	@for line in "orientation R90" "FAIL  clk at" "FAIL  channel"; do \
+	  grep -q "$$line" $(TOP_CHECK_NEGATIVE)/check.log || { echo "check-floorplan-top-negative: no '$$line'"; exit 1; }; done
+	@echo "check-floorplan-top-negative: the check refused the spoiled top as it should"
+
 walker-picture: runs/twe_walker_placed.png
 runs/twe_walker_placed.png: $(WALKER_RESULTS)/3_place.odb flow/common/picture.tcl flow/common/picture_view.tcl
 	QT_QPA_PLATFORM=offscreen PROJECT_DIR=$(CURDIR) PICTURE_ODB=$< PICTURE_PNG=$(CURDIR)/$@ \

@@ -108,8 +108,9 @@ section "Verification".
      - high
      - The walkers form a 2 by 2 array with channels of at most 12 um, and the
        logic and macros of the top sit in a 54 um band along the west edge.
-     - the floorplan check in CI (channels, outlines, pin sides, macro
-       orientation)
+     - the top's floorplan check (outline, channels, pin sides, clock
+       corner, macro orientation and keep-outs, M7) on the final top in
+       ``make signoff``, and on the top's settings and pin script in CI
    * - 11
      - The fakeram views already state about 2.8 mW a macro whatever the
        access. Adding 1.2 mW counted 4.0 mW a macro and 173 mW in all against

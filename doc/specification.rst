@@ -904,14 +904,22 @@ The project's own scripts cover what the sign-off command does not measure.
      - The top with the netlists and parasitics of the walkers, across the
        hierarchy
    * - clock insertion and skew
-     - Insertion delay and skew over the registers of all levels, against the
-       budgets in `Clock tree`_
+     - Insertion delay from the clock pin to every clock sink of all levels,
+       SRAM clock pins included, and skew over the registers, against the
+       budgets in `Clock tree`_ (``make clock-tree``, in ``make signoff``)
    * - SLVT share
      - The share of SLVT cells at each level
    * - floorplan and scan
-     - Utilization, outlines, channels, keep-outs, pin sides, macro
-       orientation, chains and routing layers of the placed design and the
-       settings of the flow
+     - For the walker, utilization, outline, keep-outs, pin sides, bank
+       placement, macro orientation and routing layers, in CI at global
+       placement (``make ci-walker``), and with the scan chains on its placed
+       database in ``make signoff`` (``make check-floorplan``). For the top,
+       the 1.6:1 outline, both channels at most 12 um, the pin edges by
+       interface, the clock pin at the southwest corner, the orientation,
+       fixing and keep-outs of its SRAMs and walkers, and signal pins and
+       routed wires up to M7, on the final top in ``make signoff`` (``make
+       check-floorplan-top``). CI holds the top's settings and pin script to
+       the same targets (``make check-floorplan-top-settings``).
    * - virus power
      - Cell power of the virus run against the workload run
 

@@ -53,6 +53,8 @@ step floorplan-negative make check-floorplan-negative-gp
 # Constraints before routing
 step walker-early signoff_step signoff/twe_walker.toml --early $WALKER_RESULTS/3_3_place_gp.odb
 step top-synthesis make top-synth-blackbox
+step top-floorplan make check-floorplan-top-settings
+step top-floorplan-negative make check-floorplan-top-settings-negative
 step top-early signoff_step signoff/twe_top.toml --early $TOP_RESULTS/1_synth.v
 
 echo "ci: failed steps:${failures:- none}"

@@ -51,8 +51,9 @@ if [ "$walker_status" = passed ]; then passed=$((passed + 1)); else failed=$((fa
 # Run the command at the top
 step top-signoff verdict signoff/twe_top.toml
 
-# Run the project's own scripts on the routed levels
-for script in xcheck slvt-share clock-tree flat-timing power-compare scan-shift ir-maps strap-spacing; do
+# Run the project's own scripts on the placed and routed levels
+# The walker's floorplan check reads its placed database, chains included.
+for script in check-floorplan check-floorplan-top check-floorplan-top-negative xcheck slvt-share clock-tree flat-timing power-compare scan-shift ir-maps strap-spacing; do
   step "$script" make "$script"
 done
 

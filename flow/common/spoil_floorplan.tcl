@@ -24,6 +24,19 @@ odb::dbBox_destroy $box
 odb::dbBox_create $clock_pin $layer [$die xMin] [expr {$top - $height}] [expr {[$die xMin] + [ord::microns_to_dbu 0.2]}] $top
 puts "spoil: clk moved to the north end of the west edge"
 
+# Widen a channel by moving the last walker 3 um east
+set walkers [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "twe_walker"} continue
+  $inst getName
+}]]
+if {[llength $walkers] > 0} {
+  set walker [$block findInst [lindex $walkers end]]
+  $walker setPlacementStatus PLACED
+  lassign [$walker getLocation] x y
+  $walker setLocation [expr {$x + [ord::microns_to_dbu 3.0]}] $y
+  puts "spoil: [$walker getName] moved 3 um east"
+}
+
 # Loop one flop of a stitched chain back onto itself
 if {[info exists ::env(CHECK_SCAN_CHAINS)]} {
   foreach inst [$block getInsts] {
