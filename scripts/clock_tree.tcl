@@ -55,9 +55,15 @@ foreach net {clk u_walker0/clk u_walker1/clk u_walker2/clk u_walker3/clk} {
   }
 }
 
-# Collect the rise arrival at every clock pin of clk
+# Collect the rise arrival at every clock sink of clk
+# A sink is a register or an SRAM clock pin. Each goes in the group of its
+# level, and SRAM pins in a group of their own.
 puts "clock_tree: measuring arrivals"
-set groups {top walker0 walker1 walker2 walker3 macros}
+set levels {top walker0 walker1 walker2 walker3}
+set groups {}
+foreach level $levels {
+  lappend groups $level "$level SRAMs"
+}
 foreach group $groups {
   dict set pins $group {}
 }
@@ -69,12 +75,9 @@ foreach pin [all_registers -clock_pins -clock clk] {
     incr unclocked
     continue
   }
-  if {[string match fakeram* [[[$pin instance] cell] name]]} {
-    set group macros
-  } elseif {[regexp {^u_walker([0-3])/} $name -> index]} {
-    set group walker$index
-  } else {
-    set group top
+  set group [expr {[regexp {^u_walker([0-3])/} $name -> index] ? "walker$index" : "top"}]
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    append group " SRAMs"
   }
   dict lappend pins $group [list $arrival $name]
 }
@@ -95,19 +98,25 @@ proc earliest_load {net} {
   return [expr {[llength $arrivals] > 0 ? [format %.1f [tcl::mathfunc::min {*}$arrivals]] : "none"}]
 }
 
-# Report the port's own share
-# The SDC drives clk from a buffer, and its delay is part of every arrival.
-# It is kept in the figures, which errs on the safe side.
-puts "clock_tree: driving cell and port wire, earliest load of clk: [earliest_load clk] ps"
-
+# Take the arrival at the clock pin
+# The SDC drives clk from a buffer that stands for the spine's driver. Its
+# delay reaches the tree's first buffer, a few microns from the pin, along
+# with the port wire, and every figure below counts from there.
+set pin_arrival [earliest_load clk]
+if {![string is double -strict $pin_arrival]} {
+  puts "clock_tree: no arrival at the loads of clk FAIL"
+  puts "CLOCK TREE FAIL"
+  exit 1
+}
+puts "clock_tree: driving cell and port wire, earliest load of clk: $pin_arrival ps"
 # Summarize one group of pins
 proc spread {entries} {
   set sorted [lsort -real -index 0 $entries]
   return [list [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# Report each group
-puts [format "clock_tree: %-8s %6s %9s %9s %9s" group pins min_ps max_ps skew_ps]
+# Report each group from the clock pin
+puts [format "clock_tree: %-14s %6s %9s %9s %9s" group pins min_ps max_ps skew_ps]
 foreach group $groups {
   lassign [spread [dict get $pins $group]] count early late
   if {$count == 0} {
@@ -115,17 +124,72 @@ foreach group $groups {
     incr failures
     continue
   }
-  puts [format "clock_tree: %-8s %6d %9.1f %9.1f %9.1f  latest %s" $group $count \
-    [lindex $early 0] [lindex $late 0] [expr {[lindex $late 0] - [lindex $early 0]}] [lindex $late 1]]
+  puts [format "clock_tree: %-14s %6d %9.1f %9.1f %9.1f  latest %s" $group $count \
+    [expr {[lindex $early 0] - $pin_arrival}] [expr {[lindex $late 0] - $pin_arrival}] \
+    [expr {[lindex $late 0] - [lindex $early 0]}] [lindex $late 1]]
 }
 
 # Split each walker's latency at its clock pin
 foreach index {0 1 2 3} {
-  set pin_arrival [earliest_load u_walker$index/clk]
-  lassign [spread [dict get $pins walker$index]] count early late
-  if {$count > 0 && $pin_arrival ne "none"} {
-    puts [format "clock_tree: walker%d clock pin %.1f ps, inside the walker %.1f ps" \
-      $index $pin_arrival [expr {[lindex $late 0] - $pin_arrival}]]
+  set walker_pin [earliest_load u_walker$index/clk]
+  lassign [spread [concat [dict get $pins walker$index] [dict get $pins "walker$index SRAMs"]]] count early late
+  if {$count > 0 && $walker_pin ne "none"} {
+    puts [format "clock_tree: walker%d clock pin %.1f ps from the clock pin, latest sink %.1f ps inside the walker" \
+      $index [expr {$walker_pin - $pin_arrival}] [expr {[lindex $late 0] - $walker_pin}]]
+  }
+}
+
+# Find the registers beside an SRAM clock pin
+# These are the registers on its own leaf, or else those on the leaves that
+# share the input net of its leaf buffer.
+proc leaf_registers {pin} {
+  set net [get_nets -of_objects $pin]
+  set registers [get_pins -of_objects $net -filter "direction == input && is_clock"]
+  set registers [lsearch -all -inline -not -exact [lmap p $registers {get_full_name $p}] [get_full_name $pin]]
+  if {[llength $registers] > 0} {
+    return $registers
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set registers {}
+  foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+    foreach sibling [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == input"] {
+      foreach output [get_pins -of_objects [get_cells -of_objects $sibling] -filter "direction == output"] {
+        foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input && is_clock"] {
+          if {![string match fakeram* [get_property [get_cells -of_objects $sink] ref_name]]} {
+            lappend registers [get_full_name $sink]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# State each SRAM pin's offset from the registers beside it
+foreach level $levels {
+  set offsets {}
+  foreach entry [dict get $pins "$level SRAMs"] {
+    lassign $entry arrival name
+    set neighbours [leaf_registers [get_pins $name]]
+    if {[llength $neighbours] == 0} {
+      puts "clock_tree: $name has no registers beside it FAIL"
+      incr failures
+      continue
+    }
+    set sum 0.0
+    foreach neighbour $neighbours {
+      set sum [expr {$sum + [get_property [get_pins $neighbour] arrival_max_rise]}]
+    }
+    set offset [expr {$arrival - $sum / [llength $neighbours]}]
+    lappend offsets $offset
+    if {$level eq "top"} {
+      puts [format "clock_tree: %s %.1f ps, %+.1f ps from the mean of %d registers beside it" \
+        $name [expr {$arrival - $pin_arrival}] $offset [llength $neighbours]]
+    }
+  }
+  if {[llength $offsets] > 0} {
+    puts [format "clock_tree: %s SRAM pins stand %+.1f to %+.1f ps from the registers beside them" \
+      $level [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
 }
 
@@ -139,19 +203,31 @@ proc judge {label value limit} {
   puts [format "clock_tree: %-32s %9.1f ps (limit %.0f ps) %s" $label $value $limit $verdict]
 }
 
-# Judge the registers, macros aside
+# Judge skew over the registers, SRAM pins aside
 set registers {}
-foreach group {top walker0 walker1 walker2 walker3} {
-  lappend registers {*}[dict get $pins $group]
-  lassign [spread [dict get $pins $group]] count early late
-  if {$count > 0 && $group ne "top"} {
-    judge "skew in $group" [expr {[lindex $late 0] - [lindex $early 0]}] $walker_skew_limit
+foreach level $levels {
+  lappend registers {*}[dict get $pins $level]
+  lassign [spread [dict get $pins $level]] count early late
+  if {$count > 0 && $level ne "top"} {
+    judge "skew in $level" [expr {[lindex $late 0] - [lindex $early 0]}] $walker_skew_limit
   }
 }
 lassign [spread $registers] count early late
 if {$count > 0} {
   judge "skew across the block" [expr {[lindex $late 0] - [lindex $early 0]}] $block_skew_limit
-  judge "insertion delay" [lindex $late 0] $insertion_limit
+  puts [format "clock_tree: latest register %.1f ps from the clock pin, %s" [expr {[lindex $late 0] - $pin_arrival}] [lindex $late 1]]
+}
+
+# Judge insertion delay over every sink
+set sinks {}
+foreach group $groups {
+  lappend sinks {*}[dict get $pins $group]
+}
+lassign [spread $sinks] count early late
+if {$count > 0} {
+  puts [format "clock_tree: latest sink %s, %.1f ps from the clock pin, %.1f ps with the driving cell" \
+    [lindex $late 1] [expr {[lindex $late 0] - $pin_arrival}] [lindex $late 0]]
+  judge "insertion delay, every sink" [expr {[lindex $late 0] - $pin_arrival}] $insertion_limit
 }
 
 puts "CLOCK TREE [expr {$failures == 0 ? "PASS" : "FAIL"}]"

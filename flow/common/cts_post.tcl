@@ -74,8 +74,13 @@ if {[llength $::macro_clock_pins] > 0 && [llength $leaves] == 0} {
   utl::error FLW 962 "clock tree: no ungated leaf buffer for the macro clock pins"
 }
 
-# Hang each macro clock pin on the nearest leaf
+# Give each macro clock pin a twin of the nearest leaf buffer
+# Hung on a shared leaf, two SRAM clock pins of 25 fF each, up to 53 um from
+# the leaf, arrived up to 77 ps after the latest register, which put the
+# block's latest clock sink past its insertion limit. The twin takes the
+# leaf's input net and stands at the SRAM pin.
 set macro_clock_pin [expr {[info exists ::env(MACRO_CLOCK_PIN)] ? $::env(MACRO_CLOCK_PIN) : "clk"}]
+set twins 0
 foreach entry $::macro_clock_pins {
   lassign $entry name
   set iterm [[$block findInst $name] findITerm $macro_clock_pin]
@@ -92,10 +97,26 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  set net [[$best findITerm Y] getNet]
-  $iterm connect $net
-  utl::info FLW 963 [format "clock tree: %s on %s, %.1f um away" $name [$best getName] $best_distance]
+  set leaf_input NULL
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isInputSignal]} {
+      set leaf_input $leaf_iterm
+    }
+  }
+  set twin [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$twins]
+  set twin_net [odb::dbNet_create $block clknet_sram_$twins]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [$leaf_input getNet]
+  [$twin findITerm Y] connect $twin_net
+  $iterm connect $twin_net
+  $twin setLocation [$box xMin] [$box yMin]
+  $twin setPlacementStatus PLACED
+  incr twins
+  utl::info FLW 963 [format "clock tree: %s on %s, a twin of %s %.1f um away" $name [$twin getName] [$best getName] $best_distance]
 }
+
+# Legalize the twins
+detailed_placement
 
 # Time against the built tree
 # The port budgets count from the mean clock arrival, which the constraints
