@@ -98,10 +98,9 @@ proc earliest_load {net} {
   return [expr {[llength $arrivals] > 0 ? [format %.1f [tcl::mathfunc::min {*}$arrivals]] : "none"}]
 }
 
-# Take the arrival at the clock pin
-# The SDC drives clk from a buffer that stands for the spine's driver. Its
-# delay reaches the tree's first buffer, a few microns from the pin, along
-# with the port wire, and every figure below counts from there.
+# Report the port's own share
+# The SDC drives clk from a buffer, and its delay is part of every arrival.
+# It is kept in the figures, which errs on the safe side.
 set pin_arrival [earliest_load clk]
 if {![string is double -strict $pin_arrival]} {
   puts "clock_tree: no arrival at the loads of clk FAIL"
@@ -125,8 +124,7 @@ foreach group $groups {
     continue
   }
   puts [format "clock_tree: %-14s %6d %9.1f %9.1f %9.1f  latest %s" $group $count \
-    [expr {[lindex $early 0] - $pin_arrival}] [expr {[lindex $late 0] - $pin_arrival}] \
-    [expr {[lindex $late 0] - [lindex $early 0]}] [lindex $late 1]]
+    [lindex $early 0] [lindex $late 0] [expr {[lindex $late 0] - [lindex $early 0]}] [lindex $late 1]]
 }
 
 # Split each walker's latency at its clock pin
@@ -134,8 +132,8 @@ foreach index {0 1 2 3} {
   set walker_pin [earliest_load u_walker$index/clk]
   lassign [spread [concat [dict get $pins walker$index] [dict get $pins "walker$index SRAMs"]]] count early late
   if {$count > 0 && $walker_pin ne "none"} {
-    puts [format "clock_tree: walker%d clock pin %.1f ps from the clock pin, latest sink %.1f ps inside the walker" \
-      $index [expr {$walker_pin - $pin_arrival}] [expr {[lindex $late 0] - $walker_pin}]]
+    puts [format "clock_tree: walker%d clock pin %.1f ps, latest sink %.1f ps inside the walker" \
+      $index $walker_pin [expr {[lindex $late 0] - $walker_pin}]]
   }
 }
 
@@ -184,7 +182,7 @@ foreach level $levels {
     lappend offsets $offset
     if {$level eq "top"} {
       puts [format "clock_tree: %s %.1f ps, %+.1f ps from the mean of %d registers beside it" \
-        $name [expr {$arrival - $pin_arrival}] $offset [llength $neighbours]]
+        $name $arrival $offset [llength $neighbours]]
     }
   }
   if {[llength $offsets] > 0} {
@@ -215,7 +213,7 @@ foreach level $levels {
 lassign [spread $registers] count early late
 if {$count > 0} {
   judge "skew across the block" [expr {[lindex $late 0] - [lindex $early 0]}] $block_skew_limit
-  puts [format "clock_tree: latest register %.1f ps from the clock pin, %s" [expr {[lindex $late 0] - $pin_arrival}] [lindex $late 1]]
+  puts [format "clock_tree: latest register %.1f ps, %s" [lindex $late 0] [lindex $late 1]]
 }
 
 # Judge insertion delay over every sink
@@ -225,9 +223,9 @@ foreach group $groups {
 }
 lassign [spread $sinks] count early late
 if {$count > 0} {
-  puts [format "clock_tree: latest sink %s, %.1f ps from the clock pin, %.1f ps with the driving cell" \
-    [lindex $late 1] [expr {[lindex $late 0] - $pin_arrival}] [lindex $late 0]]
-  judge "insertion delay, every sink" [expr {[lindex $late 0] - $pin_arrival}] $insertion_limit
+  puts [format "clock_tree: latest sink %s, %.1f ps (%.1f ps after the earliest load of clk)" \
+    [lindex $late 1] [lindex $late 0] [expr {[lindex $late 0] - $pin_arrival}]]
+  judge "insertion delay, every sink" [lindex $late 0] $insertion_limit
 }
 
 puts "CLOCK TREE [expr {$failures == 0 ? "PASS" : "FAIL"}]"
