@@ -404,3 +404,28 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
      - The hold ECO aims 12 ps higher on walker pins (15 ps against 3 ps),
        which gave 19 of them one buffer each.
      - closure_2, ``make flat-timing``
+   * - 37
+     - The clock check judged insertion delay over the registers alone, and
+       the walker's ten SRAM clock pins are clock sinks too. The walker's
+       clock step hung them two to a leaf of registers, 12 to 53 um from the
+       leaf buffer, so at global route they stood up to 77.3 ps after the
+       walker's latest register, and the block's latest sink was an SRAM
+       clock pin near or past 595 ps.
+     - high
+     - Each walker SRAM clock pin gets a twin of its nearest leaf buffer on
+       the leaf's input net, standing at the pin (16.5 ps after the latest
+       register at global route). ``make clock-tree`` judges insertion delay
+       at every clock sink of all levels and states each SRAM pin's offset
+       from the registers beside it.
+     - walker_cts_2, closure_3, ``make clock-tree``
+   * - 38
+     - The floorplan check judged only a walker. Nothing held the top to its
+       1.6:1 outline, its channels, its pin edges, the clock corner, the
+       orientation and keep-outs of its macros or M7, and ``make signoff``
+       ran no floorplan check, nor the walker's chain check.
+     - medium
+     - The check judges the top with its own figures on the final top and
+       the walker with its chains on its placed database, both in ``make
+       signoff``, and the top's settings and pin script in CI.
+     - ``make check-floorplan-top`` and its negative, ``make
+       check-floorplan-top-settings`` and its negative in CI

@@ -564,8 +564,15 @@ the far east corner, 164 um across and about 110 um up or down. The trunk keeps
 the larger margin because its buffers crowd the corner and the band, where the
 virus current is densest and the local drop slows them. The tree inside a
 walker must stay within 250 ps, and the trunk of the top within 345 ps to each
-walker clock pin. Both figures are to be measured after clock tree synthesis,
-over the registers of all levels.
+walker clock pin. Insertion delay is measured after clock tree synthesis from
+the clock pin to every clock sink of all levels, the SRAM clock pins included,
+and skew over the registers of all levels.
+
+Each SRAM clock pin of a walker has a leaf buffer of its own, a twin of the
+nearest leaf buffer of the register tree, on that leaf's input net and at the
+SRAM pin. An SRAM clock pin loads its leaf with 25 fF, the load of about 50
+register clock pins, and two of them on a shared leaf arrived up to 77 ps
+after the walker's latest register.
 
 The flow builds the top's tree in this order:
 

@@ -34,6 +34,8 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `closure_2`_, top              GDS, sign-off  31.2     0.0      4.0      0        0     3,675.8
 `top_cts_5`_, trial            global route   22.4     0.0      14.8     0        n/a   3,389.6
 `top_cts_5`_, full build       GDS, sign-off  25.5     0.0      -5.2     0        0     3,403.6
+`walker_cts_2`_, shared leaves global route   1.2      0.0      11.8     0        n/a   5,507.2
+`walker_cts_2`_, twin leaves   global route   0.3      0.0      11.7     0        n/a   5,377.5
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner; those of
@@ -123,3 +125,4 @@ second build. The walker's maps and picture are those of `walker_route_3`_.
 .. _top_ir_2: top_ir_2.rst
 .. _closure_2: closure_2.rst
 .. _release_1_0: release_1_0.rst
+.. _walker_cts_2: walker_cts_2.rst

@@ -181,7 +181,7 @@ foreach level $levels {
     set offset [expr {$arrival - $sum / [llength $neighbours]}]
     lappend offsets $offset
     if {$level eq "top"} {
-      puts [format "clock_tree: %s %.1f ps, %+.1f ps from the mean of %d registers beside it" \
+      puts [format "clock_tree: %s %.1f ps, %+.1f ps from the registers beside it (mean of %d)" \
         $name $arrival $offset [llength $neighbours]]
     }
   }

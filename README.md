@@ -89,6 +89,8 @@ beside them.
 | `make tb-run` | the twelve bench runs in Verilator |
 | `make walker-place`, `make top-place` | each level through placement |
 | `make ci-walker` | the walker through global placement with its constraint, supply and floorplan checks |
+| `make check-floorplan` | the walker's floorplan and scan chains on its placed database |
+| `make check-floorplan-top`, `make check-floorplan-top-settings` | the top's outline, channels, pin edges, clock corner, macros and layers on its final database, and its settings and pin script without one (CI) |
 | `make scripts` | the project's own checks beside the sign-off command |
 | `make ir-hotspots`, `make ir-maps` | hot spots and drop maps of each level from its last sign-off run (`IR_AFTER` adds a second set on the same scale) |
 | `make views`, `make views-check` | the hand-off views of each level in `build/handoff`, and their read-back check |
