@@ -409,14 +409,16 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
        the walker's ten SRAM clock pins are clock sinks too. The walker's
        clock step hung them two to a leaf of registers, 12 to 53 um from the
        leaf buffer, so at global route they stood up to 77.3 ps after the
-       walker's latest register, and the block's latest sink was an SRAM
-       clock pin near or past 595 ps.
+       walker's latest register. The block's latest sink was an SRAM clock
+       pin, which no check measured.
      - high
      - Each walker SRAM clock pin gets a twin of its nearest leaf buffer on
        the leaf's input net, standing at the pin (16.5 ps after the latest
        register at global route). ``make clock-tree`` judges insertion delay
        at every clock sink of all levels and states each SRAM pin's offset
-       from the registers beside it.
+       from the registers beside it. On the routed top of closure_3 before
+       its ECOs it read 558.1 ps at an SRAM clock pin of walker 3 (flow
+       extraction).
      - walker_cts_2, closure_3, ``make clock-tree``
    * - 38
      - The floorplan check judged only a walker. Nothing held the top to its

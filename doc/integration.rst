@@ -329,8 +329,8 @@ Clock
 at the west end of the horizontal channel and along the channel to the walker
 clock pins, and the branches are balanced to the registers of all levels
 (Walrus-TWE specification, section "Clock tree"). Your spine must deliver the
-clock to this pin. The insertion delay below counts from the pin to the latest
-register, inside the walkers as well.
+clock to this pin. Insertion delay counts from the pin to the latest clock
+sink, the registers and SRAM clock pins inside the walkers included.
 
 .. list-table:: Clock tree, SS, with sign-off parasitics
    :header-rows: 1
@@ -340,8 +340,13 @@ register, inside the walkers as well.
      - Limit
      - Measured
      - Run
-   * - Insertion delay, pin to the latest register
+   * - Insertion delay, pin to the latest clock sink
      - 595 ps
+     - 558.1 ps, an SRAM clock pin of walker 3 (routed top before its ECOs,
+       flow extraction, not signed off)
+     - `closure_3`_
+   * - Insertion delay, pin to the latest register
+     - none
      - 556.0 ps
      - `closure_2`_
    * - Skew across the block
@@ -360,6 +365,14 @@ register, inside the walkers as well.
      - 250 ps
      - 177.9 to 224.4 ps
      - `walker_route_3`_
+   * - The same, in the current walker
+     - 250 ps
+     - 176.3 to 222.3 ps
+     - `closure_3`_, flow extraction
+   * - SRAM clock pins after the walker clock pin, in the current walker
+     - none
+     - 211.4 to 232.5 ps
+     - `closure_3`_, flow extraction
    * - Mean clock arrival of ``clk``
      - none
      - 475.1 ps
@@ -641,10 +654,17 @@ buffer once its M5 straps were doubled between neighbouring banks
 Open items
 ----------
 
-Both levels pass the sign-off command. ``make signoff`` in a fresh checkout
-of commit ``e8c17b8`` and again at ``f651394`` passed every step in the end
-(`closure_2`_, ``SIGNOFF PASS twe_top: 30 passed``, setup +31.2 ps, hold
-+4.0 ps, no virus drop hot spot). These items stay open:
+The block is not signed off at the current flow. Its walker clocks each SRAM
+from a leaf buffer of its own, and that walker passes the sign-off command
+(`closure_3`_), but the top has not yet been built on it and signed off. The
+last build signed off at both levels is `closure_2`_ (``make signoff`` at
+commit ``f651394``, ``SIGNOFF PASS twe_top: 30 passed``, setup +31.2 ps, hold
++4.0 ps, no virus drop hot spot), whose walker hung its SRAM clock pins on
+shared leaves and whose insertion delay at those pins was not measured. These
+items stay open:
+
+- the top on the current walker, its sign-off, and insertion delay at every
+  clock sink of the block (`closure_3`_)
 
 - the top keeps 3,863 hold buffers, 3,125 of them on scan shift links, and
   880 clock delay buffers; a clock step that cut them to 1,269 and 78 missed
@@ -663,6 +683,7 @@ These figures are estimates.
 
 .. _closure_1: ../runs/closure_1.rst
 .. _closure_2: ../runs/closure_2.rst
+.. _closure_3: ../runs/closure_3.rst
 .. _release_1_0: ../runs/release_1_0.rst
 .. _top_ir_1: ../runs/top_ir_1.rst
 .. _top_ir_2: ../runs/top_ir_2.rst

@@ -36,6 +36,8 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `top_cts_5`_, full build       GDS, sign-off  25.5     0.0      -5.2     0        0     3,403.6
 `walker_cts_2`_, shared leaves global route   1.2      0.0      11.8     0        n/a   5,507.2
 `walker_cts_2`_, twin leaves   global route   0.3      0.0      11.7     0        n/a   5,377.5
+`closure_3`_, walker           GDS, sign-off  20.1     0.0      11.1     0        0     5,257.6
+`closure_3`_, top              route, flow    -27.7    -27.7    n/a      n/a      n/a   n/a
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner; those of
@@ -126,3 +128,4 @@ second build. The walker's maps and picture are those of `walker_route_3`_.
 .. _closure_2: closure_2.rst
 .. _release_1_0: release_1_0.rst
 .. _walker_cts_2: walker_cts_2.rst
+.. _closure_3: closure_3.rst
