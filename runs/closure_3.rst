@@ -72,6 +72,14 @@ setup -27.7 ps on walker 1's ``scan_out[0]`` to the port ``scan_out[4]``, the
 long crossing that the timing ECO repairs (-13.5 ps before it in
 `closure_2`_, +164.6 ps after it).
 
+The timing ECO read sign-off's timing of the top after its supply ECO: 3
+endpoints below its 20 ps setup target and 5 below its 3 ps hold target
+(3 of them walker pins below 15 ps). It moved the three buffers that detour
+on the paths into ``scan_out[4]`` and ``scan_out[14]``, the same as in
+`closure_2`_, gave the top's three SRAM clock pins two twin leaf buffers,
+added or resized 15 cells and 5 hold buffers, and was in its detailed route
+when this record was written.
+
 Clock
 -----
 
