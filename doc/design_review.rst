@@ -157,8 +157,8 @@ section "Verification".
        insertion of each walker. The 595 ps is split before hardening, 250 ps
        to the tree inside the walker and 345 ps to the trunk of the top, and
        the root sits at the west end of the horizontal channel.
-     - the insertion and skew measurement over the registers of all levels
-       after clock tree synthesis (not yet written)
+     - ``make clock-tree``: insertion delay at every clock sink and skew over
+       the registers of all levels, on the routed levels
    * - 16
      - Feature refill could force issue bubbles for a forest that reads only
        one bank, giving 272 cycles per document against 256.

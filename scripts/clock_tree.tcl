@@ -139,11 +139,19 @@ foreach index {0 1 2 3} {
 
 # Find the registers beside an SRAM clock pin
 # These are the registers on its own leaf, or else those on the leaves that
-# share the input net of its leaf buffer.
+# share the input net of its leaf buffer. Other SRAM clock pins on the same
+# leaf are not registers and are left out.
+proc is_sram_pin {pin} {
+  return [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
+}
 proc leaf_registers {pin} {
   set net [get_nets -of_objects $pin]
-  set registers [get_pins -of_objects $net -filter "direction == input && is_clock"]
-  set registers [lsearch -all -inline -not -exact [lmap p $registers {get_full_name $p}] [get_full_name $pin]]
+  set registers {}
+  foreach sink [get_pins -of_objects $net -filter "direction == input && is_clock"] {
+    if {![is_sram_pin $sink]} {
+      lappend registers [get_full_name $sink]
+    }
+  }
   if {[llength $registers] > 0} {
     return $registers
   }
@@ -153,7 +161,7 @@ proc leaf_registers {pin} {
     foreach sibling [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == input"] {
       foreach output [get_pins -of_objects [get_cells -of_objects $sibling] -filter "direction == output"] {
         foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input && is_clock"] {
-          if {![string match fakeram* [get_property [get_cells -of_objects $sink] ref_name]]} {
+          if {![is_sram_pin $sink]} {
             lappend registers [get_full_name $sink]
           }
         }

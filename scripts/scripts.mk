@@ -125,7 +125,7 @@ $(SCRIPTS_FLAT)/%: export SCRIPTS_EXPORT_TCL := $(SCRIPTS_EXPORT_TCL)
 
 flat-views: $(addprefix $(SCRIPTS_FLAT)/,twe_walker.v twe_walker.spef twe_top.v twe_top.spef)
 
-# Insertion delay and skew over the registers of every level
+# Insertion delay at every clock sink, skew over the registers, of every level
 clock-tree: $(call scripts_flat_files,twe_walker,$(SCRIPTS_WALKER_RESULTS),$(SCRIPTS_SLOW_CORNER)) \
   $(call scripts_flat_files,twe_top,$(SCRIPTS_TOP_RESULTS),$(SCRIPTS_SLOW_CORNER))
 	$(call scripts_flat_env,$(SCRIPTS_SLOW_CORNER)) $(SCRIPTS_STA) scripts/clock_tree.tcl
