@@ -416,9 +416,9 @@ the RTL freeze. Each is an implementation fault, and none changes the RTL.
        the leaf's input net, standing at the pin (16.5 ps after the latest
        register at global route). ``make clock-tree`` judges insertion delay
        at every clock sink of all levels and states each SRAM pin's offset
-       from the registers beside it. On the routed top of closure_3 before
-       its ECOs it read 558.1 ps at an SRAM clock pin of walker 3 (flow
-       extraction).
+       from the registers beside it. On the final top of closure_3 it read
+       558.7 ps at an SRAM clock pin of walker 3, 3.8 ps after the latest
+       register, with sign-off's extraction.
      - walker_cts_2, closure_3, ``make clock-tree``
    * - 38
      - The floorplan check judged only a walker. Nothing held the top to its

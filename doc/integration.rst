@@ -276,48 +276,48 @@ and drop but no current, so the currents below are derived from the power at
      - Run
    * - Power of the block
      - none
-     - 102.74 mW
+     - 102.91 mW
      -
-     - `closure_2`_
+     - `closure_3`_
    * - Current of the block, derived
      - none
-     - 163.1 mA
-     - 163.1 mA
-     - from `closure_2`_
+     - 163.3 mA
+     - 163.3 mA
+     - from `closure_3`_
    * - Current at 1.25 times virus power, derived
      - none
-     - 203.9 mA
-     - 203.9 mA
-     - from `closure_2`_
+     - 204.2 mA
+     - 204.2 mA
+     - from `closure_3`_
    * - Power of one walker, and its current derived
      - none
-     - 23.45 mW, 37.2 mA
+     - 23.49 mW, 37.3 mA
      -
-     - `closure_2`_
+     - `closure_3`_
    * - Drop, top share
      - 1.8%
-     - 0.851%
-     - 0.732%
-     - `closure_2`_
+     - 0.853%
+     - 0.731%
+     - `closure_3`_
    * - Drop, walker share
      - 0.6%
-     - 0.328%
-     - 0.347%
-     - `closure_2`_
+     - 0.440%
+     - 0.450%
+     - `closure_3`_
    * - Drop of both levels, summed
      - 2.4%
-     - 1.179%
-     - 1.079%
-     - `closure_2`_
+     - 1.292%
+     - 1.183%
+     - `closure_3`_
    * - Drop at 1.25 times virus power
      - 3%
-     - 1.474%
-     - 1.349%
-     - `closure_2`_
+     - 1.615%
+     - 1.477%
+     - `closure_3`_
 
 The power of the virus run counts 1.15 mW for each accessed macro on top of
 an idle 0.05 mW, because the kit's SRAM views do not model access power. The
-top's worst VDD point, 5.36 mV, lies at the supply pins of walker 1, where
+top's worst VDD point, 5.37 mV, lies at the supply pins of walker 1, where
 that walker's current enters the top's mesh, below the bar of 5.67 mV (half
 the top's share), and no hot spot is left.
 
@@ -342,54 +342,55 @@ sink, the registers and SRAM clock pins inside the walkers included.
      - Run
    * - Insertion delay, pin to the latest clock sink
      - 595 ps
-     - 558.1 ps, an SRAM clock pin of walker 3 (routed top before its ECOs,
-       flow extraction, not signed off)
+     - 558.7 ps, an SRAM clock pin of walker 3
      - `closure_3`_
    * - Insertion delay, pin to the latest register
      - none
-     - 556.0 ps
-     - `closure_2`_
-   * - Skew across the block
+     - 554.9 ps
+     - `closure_3`_
+   * - Skew across the block, registers
      - 100 ps
-     - 97.1 ps
-     - `closure_2`_
-   * - Skew in each walker
+     - 97.0 ps
+     - `closure_3`_
+   * - Skew in each walker, registers
      - 80 ps
-     - 49.0 to 49.1 ps
-     - `closure_2`_
+     - 48.4 ps
+     - `closure_3`_
    * - Registers of the top
      - none
-     - 458.8 to 554.4 ps
-     - `closure_2`_
-   * - Walker registers after the walker clock pin
+     - 457.9 to 554.9 ps
+     - `closure_3`_
+   * - Clock pins of the walkers
+     - 345 ps
+     - 272.4 ps (west), 310.3 ps (east)
+     - `closure_3`_
+   * - Latest sink of a walker after its clock pin
      - 250 ps
-     - 177.9 to 224.4 ps
-     - `walker_route_3`_
-   * - The same, in the current walker
-     - 250 ps
-     - 176.3 to 222.3 ps
-     - `closure_3`_, flow extraction
-   * - SRAM clock pins after the walker clock pin, in the current walker
+     - 248.4 ps, an SRAM clock pin
+     - `closure_3`_
+   * - SRAM clock pins against the registers beside them
      - none
-     - 211.4 to 232.5 ps
-     - `closure_3`_, flow extraction
+     - +9.0 to +21.3 ps in the walkers, +9.8 to +18.9 ps in the top
+     - `closure_3`_
    * - Mean clock arrival of ``clk``
      - none
-     - 475.1 ps
-     - `closure_2`_
+     - 474.7 ps
+     - `closure_3`_
    * - Skew at the port registers
      - 50 ps
-     - 18.9 ps
-     - `closure_2`_
+     - 20.1 ps
+     - `closure_3`_
 
-The first four figures of `closure_2`_ were measured by ``make clock-tree`` on
-the final top, after the supply ECO and the timing ECO, whose twin leaf
-buffers for the SRAM clock pins took block skew from 90.9 ps (`top_route_4`_)
-to 97.1 ps. The mean arrival and the port register skew are sign-off's, at
-SS in func. ``cfg_clk`` enters on the west edge at
-y = 49.5 um, and a chain of 13 delay buffers brings the mean arrival of its
-registers to within 1.1 ps of the ``clk`` registers (the clock step of
-`top_route_2`_), because both clocks run together in scan shift.
+All but the last two figures were measured by ``make clock-tree`` on the
+final top, after the supply ECO and the timing ECO, with sign-off's netlists
+and SS extraction of both levels read into one timing run; the driving cell
+of the constraints adds 2.8 ps at the pin, and the figures keep it. The
+latest sink stands 3.8 ps after the latest register. The mean arrival and
+the port register skew are sign-off's, at SS in func. ``cfg_clk`` enters on
+the west edge at y = 49.5 um, and a chain of 13 delay buffers brings the
+mean arrival of its registers to within 1.1 ps of the ``clk`` registers (the
+clock step of `top_route_2`_), because both clocks run together in scan
+shift.
 
 
 Port timing
@@ -526,12 +527,12 @@ chain 19 passes from ``clk`` to ``cfg_clk`` flip-flops. Chain 19 ends on a
 ``cfg_rdata`` register (``cfg_rdata[23]`` in `top_route_2`_), which drives
 ``scan_out[19]``. The walker has one clock and no lockup latch.
 
-In `walker_scan_1`_ the walker's 6,842 scan flops formed four chains of 1,710
-and 1,711 flops, balanced within one flop, and chains 1 and 3 inverted. The
-records give no chain lengths for the builds of `walker_route_3`_ and
-`top_route_2`_, and ``make scan-shift`` prints them for the build at hand. In
-`top_route_2`_ that script shifted a pattern through all 20 chains of the
-netlist with no mismatch.
+In `closure_3`_ the walker's 6,827 scan flops form four chains of 1,706 and
+1,707 flops, balanced within one flop (``make check-floorplan`` on its
+placed database), so chains 0 to 15 of the block hold 1,706 or 1,707 flops,
+and the top's own chains 16 to 19 hold 1,145 each. ``make scan-shift``
+prints these lengths for the build at hand; in `closure_3`_ it shifted a
+pattern through all 20 chains of the netlist with no mismatch.
 
 
 Virus testbench
@@ -635,38 +636,40 @@ and with ``IR_AFTER`` set it draws a before and an after map on one scale.
    * - ``ir_twe_top_VDD_before.png``, ``ir_twe_top_VSS_before.png``
      - top after its timing ECO, before the supply ECO
      - `closure_1`_
+   * - ``ir_twe_walker_VDD_closure_3.png``, ``ir_twe_walker_VSS_closure_3.png``,
+       ``ir_twe_top_VDD_closure_3.png``, ``ir_twe_top_VSS_closure_3.png``
+     - the signed-off build: walker with SRAM clock twins, top after the
+       supply ECO and the timing ECO
+     - `closure_3`_
    * - ``ir_twe_top_VDD_after.png``, ``ir_twe_top_VSS_after.png``
-     - top after the supply ECO and the timing ECO, the walker's maps of the
-       same run
+     - top after the supply ECO and the timing ECO, on the walker of
+       `closure_2`_
      - `closure_2`_
    * - ``ir_twe_walker_VDD_first.png``, ``ir_twe_top_VDD_first.png`` and the
        maps without a suffix
      - earlier builds
      - `walker_route_1`_ to `walker_route_3`_, `top_route_1`_, `top_route_2`_
 
-Each map marks the worst point and every hot spot of `closure_2`_ (none is
-left), on one scale per level. The walker's worst point moved from a clock leaf between a
-feature bank and a node bank, at 4.43 mV, to 2.5 mV at a register tree
-buffer once its M5 straps were doubled between neighbouring banks
-(`walker_route_2`_), and it has no hot spot.
+Each map marks the worst point and every hot spot of its run, on one scale
+per level; no hot spot is left in `closure_2`_ or `closure_3`_. The walker's
+worst point moved from a clock leaf between a feature bank and a node bank,
+at 4.43 mV, to 2.5 mV at a register tree buffer once its M5 straps were
+doubled between neighbouring banks (`walker_route_2`_); in `closure_3`_ it
+lies at two of the SRAM clock twins, 2.77 mV (VDD) and 2.84 mV (VSS), where
+the banks block the lower straps.
 
 
 Open items
 ----------
 
-The block is not signed off at the current flow. Its walker clocks each SRAM
-from a leaf buffer of its own, and that walker passes the sign-off command
-(`closure_3`_), but the top has not yet been built on it and signed off. The
-last build signed off at both levels is `closure_2`_ (``make signoff`` at
-commit ``f651394``, ``SIGNOFF PASS twe_top: 30 passed``, setup +31.2 ps, hold
-+4.0 ps, no virus drop hot spot), whose walker hung its SRAM clock pins on
-shared leaves and whose insertion delay at those pins was not measured. These
-items stay open:
+Both levels are signed off on the build of `closure_3`_ (``make signoff``,
+``16 passed, 0 failed``; ``SIGNOFF PASS twe_top: 30 passed``, setup +36.5 ps,
+hold +3.8 ps, no virus drop hot spot), in which each walker SRAM has a clock
+leaf of its own and every clock sink is within 595 ps. The hand-off views
+of release 1.0 come from the build of `closure_2`_; no release run has been
+made on this build. These items stay open:
 
-- the top on the current walker, its sign-off, and insertion delay at every
-  clock sink of the block (`closure_3`_)
-
-- the top keeps 3,863 hold buffers, 3,125 of them on scan shift links, and
+- the top keeps 3,854 hold buffers, 3,126 of them on scan shift links, and
   880 clock delay buffers; a clock step that cut them to 1,269 and 78 missed
   hold and block skew in its full build and was taken back (`top_cts_4`_,
   `top_cts_5`_)

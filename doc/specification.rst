@@ -566,7 +566,12 @@ virus current is densest and the local drop slows them. The tree inside a
 walker must stay within 250 ps, and the trunk of the top within 345 ps to each
 walker clock pin. Insertion delay is measured after clock tree synthesis from
 the clock pin to every clock sink of all levels, the SRAM clock pins included,
-and skew over the registers of all levels.
+and skew over the registers of all levels. On the final top of
+`closure_3`_, with sign-off's extraction at SS, the latest sink is an SRAM
+clock pin of walker 3 at 558.7 ps, 3.8 ps after the latest register. The
+trunk reaches the farthest walker clock pin at 310.3 ps, and a walker's tree
+its latest sink, an SRAM clock pin, 248.4 ps after its pin. Skew over the
+registers is 48.4 ps in each walker and 97.0 ps across the block.
 
 Each SRAM clock pin of a walker has a leaf buffer of its own, a twin of the
 nearest leaf buffer of the register tree, on that leaf's input net and at the
@@ -639,6 +644,7 @@ of its own, so the ECO runs once, with all of these in one pass.
 .. _top_route_2: ../runs/top_route_2.rst
 .. _top_route_3: ../runs/top_route_3.rst
 .. _closure_2: ../runs/closure_2.rst
+.. _closure_3: ../runs/closure_3.rst
 
 
 Power grid and IR drop
@@ -941,4 +947,5 @@ runs the command and the project's checks. The design is signed off when one
 such run gives SIGNOFF PASS at both levels and the checks pass.
 
 The figures in this specification are limits, budgets or estimates. Measured
-figures are recorded in the runs table, each with the run that made it.
+figures are recorded in the runs table, each with the run that made it; the
+few given here name their run.

@@ -37,7 +37,8 @@ Run                            Stage reached  WNS (ps) TNS (ps) Hold     Overflo
 `walker_cts_2`_, shared leaves global route   1.2      0.0      11.8     0        n/a   5,507.2
 `walker_cts_2`_, twin leaves   global route   0.3      0.0      11.7     0        n/a   5,377.5
 `closure_3`_, walker           GDS, sign-off  20.1     0.0      11.1     0        0     5,257.6
-`closure_3`_, top              route, flow    -27.7    -27.7    n/a      n/a      n/a   n/a
+`closure_3`_, top, before ECOs route, flow    -27.7    -27.7    n/a      n/a      n/a   n/a
+`closure_3`_, top              GDS, sign-off  36.5     0.0      3.8      0        0     3,674.1
 ============================== ============== ======== ======== ======== ======== ===== ===========
 
 The routed figures are sign-off's, in the worst mode and corner; those of
@@ -71,6 +72,13 @@ clone with the supply ECO ahead of the timing ECO: its first pass left
 the timing ECO was changed, passed every step with no hot spot left. Its
 drop maps are ``ir_twe_walker_VDD_after.png`` to ``ir_twe_top_VSS_after.png``,
 against those of `closure_1`_ (``_before``) on the same scale.
+`closure_3`_ is the run of ``make signoff`` after each walker SRAM clock pin
+got a leaf buffer of its own and the clock and floorplan checks came to
+judge every clock sink and the top: both levels signed off, insertion delay
+558.7 ps at an SRAM clock pin, and the floorplan check passed on the final
+top and on the walker's chains. Its drop maps are
+``ir_twe_walker_VDD_closure_3.png`` to ``ir_twe_top_VSS_closure_3.png``, and
+``twe_top_routed.png`` is its final top.
 `release_1_0`_ records the release bars at both levels on that build, the
 hand-off views and their manifest.
 

@@ -13,26 +13,21 @@ its March memory test. The block has 43 SRAM macros.
 
 <img src="runs/twe_top_routed.png" width="520" alt="twe_top routed, with the band of the top's logic on the west edge and the four walkers">
 
-The design is not signed off at this commit. The clock check judges
-insertion delay at every clock sink, SRAM clock pins included, and the
-floorplan check judges the top as well as the walker (design review cases 37
-and 38). The walker's SRAM clock pins, hung two to a leaf, were its latest
-sinks, so each now has a leaf buffer of its own (`runs/walker_cts_2.rst`),
-and both levels are being built again from a fresh clone of commit
-`11233bb` (`runs/closure_3.rst`). In that build the walker passes the
-sign-off command (`SIGNOFF PASS twe_walker: 28 passed`, setup +20.1 ps,
-hold +11.1 ps) and its floorplan and scan chain check. The top had finished its
-route but not yet its supply and timing ECOs when this commit was made, so
-it is not signed off and the project's scripts have not run on it. On that
-routed top, with the flow's extraction, insertion delay at every clock sink
-is 558.1 ps, at an SRAM clock pin of walker 3, and the floorplan check
-passes. The last build signed off at both levels is that of commit
-`f651394` (`runs/closure_2.rst`, `SIGNOFF PASS twe_top: 30 passed`, top
-setup +31.2 ps and hold +4.0 ps), whose walker clocked its SRAMs from shared
-leaves; its insertion delay at the SRAM clock pins was not measured. The top
-figures below are from that build.
+Both levels are signed off on the build of `runs/closure_3.rst`: `make
+signoff`, run from a fresh clone of commit `11233bb` and completed in a
+second pass at commit `f626450` (the same stage inputs), ended `16 passed,
+0 failed`, with `SIGNOFF PASS twe_walker: 29 passed` and `SIGNOFF PASS
+twe_top: 30 passed`. The stage inputs of this commit are those of that
+build. The clock check judges insertion delay at every clock sink, the 43
+SRAM clock pins included: the latest sink is an SRAM clock pin of walker 3
+at 558.7 ps, against 595 ps. The floorplan check holds the final top to its
+outline, channels, pin edges, clock corner, macros and layers, and the
+walker to its own figures and scan chains, both in `make signoff` (design
+review cases 37 and 38). Each walker SRAM clock pin has a leaf buffer of its
+own (`runs/walker_cts_2.rst`). The figures below are from that build unless
+a row names another run.
 
-Open, with its figure in `signoff/pending`: the top's 3,863 hold buffers,
+Open, with its figure in `signoff/pending`: the top's 3,854 hold buffers,
 four in five on scan links, and its 880 clock delay buffers. Three attempts
 did not close them (`runs/top_cts_4.rst`, `runs/top_cts_5.rst`): the best, a
 clock step that delays whole early branches and orders the scan links by
@@ -40,9 +35,11 @@ the clock tree, built a top with 1,269 hold and 78 delay buffers and 3,416
 fewer cells, but missed hold by 5.2 ps on one new scan link and block skew
 by 10.6 ps, and was taken back.
 Release 1.0 is commit
-`25d7f66` on that build: `signoff run --release` gave `SIGNOFF PASS` at
+`25d7f66`, on the build of `runs/closure_2.rst`, whose walker hung its SRAM
+clock pins on shared leaves: `signoff run --release` gave `SIGNOFF PASS` at
 both levels, and `make views views-check` wrote and read back the hand-off
-views (`runs/release_1_0.rst`).
+views (`runs/release_1_0.rst`). No release run has been made, and no
+hand-off views written, on the build of `runs/closure_3.rst`.
 `runs/README.rst` records the runs. The RTL is frozen at commit `4469ed9`
 (`runs/rtl_freeze.rst`).
 
@@ -53,14 +50,14 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, walker, setup WNS, routed | 1.0 GHz | +20.1 ps | `runs/closure_3.rst` (`11233bb`), sign-off |
+| Core clock, walker, setup WNS, routed | 1.0 GHz | +20.1 ps | `runs/closure_3.rst`, sign-off |
 | Hold, walker, routed | 0 ps | +11.1 ps | same run |
 | History: walker setup WNS after placement | 1.0 GHz | +1.3 ps (ideal clocks) | `runs/walker_place_2.rst` |
-| Core clock, top, setup WNS, routed | 1.0 GHz | +31.2 ps with the supply ECO (+18.7 ps without it, -13.5 ps before the timing ECO) | `runs/closure_2.rst` (`f651394`) and `runs/closure_1.rst` (`66cf18e`), sign-off |
-| Hold, top, routed | 0 ps | +4.0 ps with the supply ECO; +3.8 ps without it | same runs |
-| Data slew, top | 320 ps | no pin over, worst 287.6 ps | `runs/closure_2.rst`, sign-off's electrical check |
-| Clock pin slew, top | 60 ps at TT | 37.0 ps (71.6 ps before the timing ECO) | same run |
-| Flat timing of the hierarchy | 0 ps | setup +3.4 ps at SS, hold +2.5 ps at FF, every mode | `runs/closure_2.rst`, `make flat-timing` |
+| Core clock, top, setup WNS, routed | 1.0 GHz | +36.5 ps after the supply and timing ECOs (-27.7 ps in the flow's report before them) | `runs/closure_3.rst`, sign-off |
+| Hold, top, routed | 0 ps | +3.8 ps at FF, +4.7 ps at SS | same run |
+| Data slew, top | 320 ps | no pin over, worst 274.7 ps | `runs/closure_3.rst`, sign-off's electrical check |
+| Clock pin slew, top | 60 ps at TT | 38.3 ps top, 51.1 ps walker | same run |
+| Flat timing of the hierarchy | 0 ps | setup +20.1 ps at SS, hold +3.7 ps at FF, every mode | `runs/closure_3.rst`, `make flat-timing` |
 | History: top setup and hold, routed | 1.0 GHz | +20.5 ps; -3.0 ps hold in shift; then -37.9 ps and -20.2 ps | `runs/top_route_2.rst`, `runs/top_route_3.rst` |
 | History: hold at FF after placement | 0 ps | +1.1 ps walker, +1.4 ps top (ideal clocks) | same runs |
 | Throughput, 256 trees of mean depth 4 | 256 cycles per document | 255.81 | bench `+test=workload` |
@@ -70,15 +67,15 @@ slack below is an estimate. Clocks are ideal until the clock tree is built.
 | Top cells of its own at synthesis | about 18,000 | 19,594 | `runs/top_place_3.rst` |
 | Walker utilization | 54% | 53.9% | `runs/walker_outline.rst` |
 | Walker outline | 1.4:1 | 176.526 x 126.09 um, 1.400:1 | `runs/walker_outline.rst` |
-| Block outline | 1.6:1 | 424.224 x 265.14 um, 1.600:1 | `runs/top_floorplan.rst`; `make check-floorplan-top` on the floorplan of `runs/closure_3.rst` (not yet on its final top) |
+| Block outline | 1.6:1 | 424.224 x 265.14 um, 1.600:1 | `runs/top_floorplan.rst`; `make check-floorplan-top` on the final top of `runs/closure_3.rst` |
 | Channels between partitions | 12 um | 11.988 um and 11.832 um | same |
-| SLVT share | 25% | 3.08% walker, 2.61% top, 3.01% block | `runs/closure_2.rst`, `make slvt-share` |
-| Insertion delay, every clock sink | 595 ps | 558.1 ps (estimate, routed top before its ECOs, flow extraction), at an SRAM clock pin of walker 3, 4.0 ps after the latest register; block skew 91.3 ps. Not yet measured on a signed-off top. `closure_2` read 556.0 ps at its latest register and did not measure its SRAM clock pins | `runs/closure_3.rst`, `runs/closure_2.rst`, `make clock-tree` |
-| Skew | 80 ps per partition, 100 ps block | 49.0 to 49.1 ps in the walkers; 97.1 ps across the block (90.9 ps before the first timing ECO, `runs/top_route_4.rst`) | `runs/closure_2.rst`, `make clock-tree` |
+| SLVT share | 25% | 3.23% walker, 2.62% top, 3.14% block | `runs/closure_3.rst`, `make slvt-share` |
+| Insertion delay, every clock sink | 595 ps | 558.7 ps, at an SRAM clock pin of walker 3, 3.8 ps after the latest register (554.9 ps); SRAM clock pins stand +9.0 to +21.3 ps (walkers) and +9.8 to +18.9 ps (top) from the registers beside them | `runs/closure_3.rst`, `make clock-tree` |
+| Skew | 80 ps per partition, 100 ps block | 48.4 ps in each walker; 97.0 ps across the block | `runs/closure_3.rst`, `make clock-tree` |
 | Static IR drop at virus power, walker share | 0.6% per rail | 0.440% VDD, 0.450% VSS, worst at two SRAM clock buffers | `runs/closure_3.rst`, sign-off |
-| Static IR drop at virus power, top share | 1.8% per rail | 0.851% VDD, 0.732% VSS with the supply ECO (1.489%, 1.007% without it); no hot spot | `runs/closure_2.rst`, sign-off; `runs/top_ir_2.rst` |
-| Static IR drop of the block at 1.25 times virus power | 3% per rail | 1.474% VDD, 1.349% VSS, summed worst points | `runs/closure_2.rst`, `make ir-hotspots` |
-| Power, virus run (estimate) | none | 23.49 mW walker (`runs/closure_3.rst`), 102.74 mW block (`runs/closure_2.rst`) | sign-off power checks |
+| Static IR drop at virus power, top share | 1.8% per rail | 0.853% VDD, 0.731% VSS with the supply ECO (1.489%, 1.007% without it in `runs/closure_1.rst`); no hot spot | `runs/closure_3.rst`, sign-off; `runs/top_ir_2.rst` |
+| Static IR drop of the block at 1.25 times virus power | 3% per rail | 1.615% VDD, 1.477% VSS, summed worst points | `runs/closure_3.rst`, `make ir-hotspots` |
+| Power, virus run (estimate) | none | 23.49 mW walker, 102.91 mW block | `runs/closure_3.rst`, sign-off power checks |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `runs/bench_mutants.rst`, twe_top |
 | RTL coverage | 90% of lines and branches | 100% lines, 99.52% branches | `runs/bench_mutants.rst`, twe_top |
 
